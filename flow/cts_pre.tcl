@@ -12,3 +12,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+
+# Every legalisation of the stage first clears the closed pool gaps of new clock and repair buffers
+source $::env(NCS_ROOT)/flow/pool_gaps.tcl
+if {[info commands ::ncs_detailed_placement] eq ""} {
+  rename ::detailed_placement ::ncs_detailed_placement
+  proc ::detailed_placement {args} {
+    ncs_clear_pool_gaps
+    ::ncs_detailed_placement {*}$args
+  }
+}

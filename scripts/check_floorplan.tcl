@@ -186,6 +186,23 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 50} { incr channels }
 }
 if {$channels != 6} { fail "$channels pin channels with a keep-out, not 6" } else { pass "6 pin channels with a keep-out" }
+# The gaps between the pool pairs take no cells (flow/macros.tcl): a full blockage from the border
+# macro of one bank to the mode macro of the next, over the row's height
+set closed 0
+for {set bank 0} {$bank < 3} {incr bank} {
+  if {![dict exists $pool $bank,border] || ![dict exists $pool [expr {$bank + 1}],mode]} continue
+  set west [[dict get $pool $bank,border] getBBox]
+  set east [[dict get $pool [expr {$bank + 1}],mode] getBBox]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] != 0 || [$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$west xMax] + int($halo_x * $dbu) && [$box xMax] >= [$east xMin] - int($halo_x * $dbu) &&
+        [$box yMin] <= [$west yMin] && [$box yMax] >= [$west yMax]} { set found 1 }
+  }
+  if {$found} { incr closed } else { puts "      no full blockage between pool banks $bank and [expr {$bank + 1}]" }
+}
+if {$closed != 3} { fail "$closed of 3 gaps between pool pairs closed to cells" } else { pass "3 gaps between pool pairs closed to cells" }
 
 # Pins by interface and edge
 proc edge_of {bterm} {

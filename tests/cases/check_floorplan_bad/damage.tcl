@@ -1,6 +1,6 @@
-# Damages a placed ncs database in three ways that the floorplan check must catch:
-# a pool macro turned to face away from its channel, rst_n moved to the north edge, and a
-# scan chain cut. SOURCE_ODB=... BAD_ODB=... openroad -exit damage.tcl
+# Damages a placed ncs database in four ways that the floorplan check must catch:
+# a pool macro turned to face away from its channel, rst_n moved to the north edge, a scan
+# chain cut, and the blockage in one gap between pool pairs removed. SOURCE_ODB=... BAD_ODB=... openroad -exit damage.tcl
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 
@@ -27,6 +27,14 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && !$cut} {
     [$inst findITerm SI] disconnect
     set cut 1
+  }
+}
+
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0 && !$removed} {
+    odb::dbBlockage_destroy $blockage
+    set removed 1
   }
 }
 
