@@ -16,11 +16,11 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 50
 export HOLD_SLACK_MARGIN = 10
 
-# The first full pass repairs setup only after the tree, on the worst 10% of the failing
-# endpoints, and leaves hold to the next pass. The tree misses its skew by about 300 ps
-# (runs/route_trial.rst), and hold repair against it had placed 3,137 buffers for 1,690 of
-# 12,119 endpoints when it was stopped.
-export NCS_CTS_REPAIR = -setup -repair_tns 10
+# The first full pass leaves timing repair after the tree to the next pass. On placement B1,
+# setup repair of the worst 10% of 3,739 failing endpoints ran for 45 minutes with the worst
+# slack stuck near -140 ps. Hold repair against this tree had placed 3,137 buffers for 1,690 of
+# 12,119 endpoints when it was stopped (runs/route_trial.rst).
+export NCS_CTS_REPAIR = none
 
 # Global route
 export CLOCK_TRUNK_LAYERS = M5-M7

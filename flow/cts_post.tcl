@@ -132,8 +132,10 @@ set ::clock_tree_built 1
 source $::env(NCS_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper {*}$::env(NCS_CTS_REPAIR)
-detailed_placement
+if {$::env(NCS_CTS_REPAIR) ne "none"} {
+  repair_timing_helper {*}$::env(NCS_CTS_REPAIR)
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -3,6 +3,10 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# M6 is the only horizontal layer over the pool macros, and the through-bus crosses there. It has
+# no pins and no straps, so it keeps more of its tracks than the platform's 25% reserve.
+set_global_routing_layer_adjustment M6 0.10
+
 # The flow's later incremental routes (after repair and power recovery) take no arguments from
 # GLOBAL_ROUTE_ARGS and would stop on the overflow that the first route was allowed to leave, so
 # every call of the stage gets -allow_congestion when the first one has it.
