@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M5 straps reach M8 by stacked vias, whose V6 cuts at the default pitch break the deck's
 # spacing rule (V6.S.1-2-3)
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 # M8 to M9 at the default cut pitch fails the GDS wire check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
