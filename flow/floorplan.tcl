@@ -55,7 +55,10 @@ set bus_end 21.6
 set north_strip 24.3
 
 # State pool: one row of four banks across the middle, mode macro west of its channel, border macro east
-set pool_y [snap_y [expr {$core_uy - $north_strip - $pool_h}]]
+# The pool macros' pins on M4 sit on M4 tracks (48 nm pitch) only when the macro's y is a multiple
+# of 48 nm. Off the tracks, the detailed router found no path to some of them (DRT-0255 in runs
+# A1 and B2), so the row stands on a multiple of eight rows (2.16 um) from the core's edge.
+set pool_y [expr {$core_ly + floor(($core_uy - $north_strip - $pool_h - $core_ly) / 2.16) * 2.16}]
 set pool_pair_w [expr {2 * $pool_w + $pool_channel}]
 set pool_gap [expr {($core_w - 2 * $bus_end - 4 * $pool_pair_w) / 3}]
 proc pool_x {bank kind} {
