@@ -152,7 +152,7 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_trial.rst``
    * - A1
      - P7's database (commit 1c0d90d), first full pass
-     - detailed route (six passes), running at the release
+     - detailed route, stopped at 20% of its first pass
      - -13 after the tree and setup repair
      - -0.03
      - -104 ps, TNS -153 ns, not repaired
@@ -160,3 +160,43 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not read
      - not read
      - ``route_first_pass.rst``
+   * - B1
+     - commit e6cfb82, pool gaps closed
+     - global route
+     - -183 placed, -317 after the tree
+     - -7.8 placed, -208 after the tree
+     - -223 ps, TNS -219 ns, not repaired
+     - 1,802
+     - not run
+     - not read
+     - ``route_b1.rst``
+   * - B2
+     - B1 with two rows of cuts in the grid's M5-to-M8 vias
+     - detailed route, stopped on pool pins off the M4 tracks (DRT-0255)
+     - -317 after the tree
+     - -208 after the tree
+     - -223 ps, TNS -219 ns, not repaired
+     - 192
+     - not read
+     - not read
+     - ``route_b1.rst``
+   * - B3
+     - B2 with the pool row on the M4 track grid
+     - GDS
+     - -348 after the tree
+     - -483 after the tree
+     - -181 ps, TNS -151 ns, not repaired
+     - 146
+     - 72 router violations
+     - not read
+     - ``route_b1.rst``
+   * - S2
+     - sign-off run of B3 in both modes
+     - whole ``signoff run``, SIGNOFF FAIL
+     - -518 at SS, -49 at TT (routed, extracted)
+     - -1,154 at SS
+     - -200 ps at SS, -132 ps at FF
+     - none
+     - 62 router markers, 4 DRC markers in 130 windows
+     - 18,058 (59.4%)
+     - ``signoff_b3.rst``

@@ -30,6 +30,7 @@ proc segments {net} {
   while 1 {
     set opcode [$decoder next]
     if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    # Patches (RECT) are small shapes at the last point, on its layer, and add no length
     if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
       set layer [[$decoder getLayer] getName]
       set last ""
@@ -39,12 +40,6 @@ proc segments {net} {
       set last $point
     } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
       set layer [[$decoder getLayer] getName]
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] dx1 dy1 dx2 dy2
-      if {$last ne ""} {
-        lassign $last x y
-        lappend found [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      }
     }
   }
   return $found

@@ -7,12 +7,15 @@ version sees, and a commit makes the winner part of its parent's version in one 
 is one flat level on ASAP7 at 800 MHz, with twelve SRAM macros, a 512-bit through-bus and a
 register port on its own 100 MHz clock.
 
-![placed layout of run P5: the pool row across the middle, the two pointer-map pairs on the south edge and the pins](runs/ncs_placed.png)
+![routed layout of run B3: the pool row across the middle with its gaps closed, the two pointer-map pairs on the south edge, and the pins](runs/ncs_routed.png)
 
-The design is **not signed off**. The RTL passes its testbench, coverage and mutants in CI, placed
-setup at SS is 66 ps short of the period (P8), and the first full pass (A1) takes an earlier
-placement through the clock tree and routing, with the limits that its record states. Open items
-stand in `signoff/pending`.
+The design is **not signed off**. The RTL passes its testbench, coverage and mutants in CI. Run B3
+takes the frozen RTL through placement, the clock tree, global and detailed route to a GDS, and
+the first whole `signoff run` (S2) has judged it in both modes at every corner. Its verdict is
+SIGNOFF FAIL: 13 checks failed only on rows of the pending list that had nothing left to fail
+(those rows are now removed), and 11 checks miss with a pending row. Timing repair after the tree
+was left out of this pass, so setup, hold and slew miss by wide margins.
+Every failure stands in `signoff/pending` with its figure and cause.
 
 RTL freeze: the RTL of commit e6cfb82 is frozen (`VERSIONS` = 12, 91,676 synthesised cells). The
 outline that the 52% starting utilisation gave is a die of 353.16 x 176.58 um and a core of
@@ -21,30 +24,32 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run that gave them (`runs/index.rst`). P8 is the timing-driven placement of the
-frozen RTL, A1 the first full pass on placement P7 (commit 1c0d90d), F2 CI's function checks on
-commit cbd48d1 in a fresh clone, C1 the floorplan check of CI's placement.
+Figures name the run that gave them (`runs/index.rst`). B3 is the first full pass of the frozen
+RTL (flow of commit b63d939), judged by the whole sign-off run S2 (`runs/signoff_b3.rst`). P8 is
+the timing-driven placement of the frozen RTL, F2 CI's function checks on commit cbd48d1, C1 the
+floorplan check of CI's placement.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -66 ps, TNS -15 ns at SS with OCV, aging and uncertainty, ideal clocks | P8 | open |
-| setup at SS, 4% aging | slack >= 0 | -13 ps, TNS -29 ps after the clock tree and setup repair, placement parasitics | A1 | open |
-| hold at SS and FF | slack >= 0 | -104 ps, TNS -153 ns after the clock tree, no hold repair yet | A1 | open |
-| max transition | 70 ps data, 45 ps clock | clock: 140 ps worst, 775 of 22,146 clock pins over 45 ps at SS after the tree (placement parasitics) | A1 | open |
-| clock layers | M5 to M7 above the leaf buffers | trunks routed on M5 to M7 by the router's layer range; not measured on a routed database | A1 | open |
-| routing | no overflow, no DRC | 8,399 global-route overflow, 5,643 of it on M6 in the pool row | A1 | open |
-| IR drop | 2% per rail | not measured | | open |
-| SLVT share | at most 32% of cells | 7.3% (9,070 of 123,460) after the tree | A1 | met before routing |
-| scan | 8 chains, every flop | scan shift through all 8 chains passes, 17,942 flops, after the tree | A1 | met before routing |
-| outline | 2:1, 52% start utilisation | die 353.16 x 176.58 um, 52.0% at the floorplan | C1 | met |
-| size | about 50,000 placed instances, 12 SRAMs | 119,959 placed cells and 9,104 taps (P5), 91,676 synthesised cells (P8) | P5, P8 | missed |
-| query latency | at most 7 cycles | 6 cycles | F2 | met |
-| through-bus | exactly 2 cycles | 2 cycles | F2 | met |
-| CTU cycles | at most 13,072 | 13,052 | F2 | met |
-| testbench | all runs pass | 11 of 11 | F2 | met |
-| coverage | 90% lines and branches | 99.9% lines, 99.8% branches | F2 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | F2 | met |
-| sign-off | SIGNOFF PASS | not run in full: A1 was in detailed route at this release | A1 | open |
+| core clock | 800 MHz (1.25 ns) | placed WNS -66 ps at SS with OCV, aging and uncertainty, ideal clocks (P8); -183 ps with the pool gaps closed (B1) | P8, B1 | open |
+| setup at SS, 4% aging | slack >= 0 | -518 ps, 6,483 of 38,114 endpoints, TNS -1,154 ns, routed and extracted, no repair after the tree | S2 | open |
+| hold at SS and FF | slack >= 0 | -200 ps at SS and -132 ps at FF, about 5,000 and 6,600 endpoints, no hold repair | S2 | open |
+| max transition | 70 ps data, 45 ps clock | 6,944 pins over at SS (worst 578 ps); clock pins 203 ps worst at SS | S2, B3 | open |
+| clock layers | M5 to M7 above the leaf buffers | 748 of 1,101 trunk nets have pieces below M5 | B3 | open |
+| routing | no overflow, no DRC | global route 146 overflow, detailed route 72 violations, 62 router markers and 10 shorts in sign-off | B3, S2 | open |
+| IR drop | 2% per rail | VSS 2.14% (15 mV), VDD within 2%, at the workload's power from the bumps | S2 | open |
+| SLVT share | at most 32% of cells | 5.4% (6,872 of 127,377) on the final database | B3 | met |
+| scan | 8 chains, every flop | scan shift through all 8 chains passes on the final netlist, 17,942 flops | B3 | met |
+| outline | 2:1, 52% start utilisation | die 353.16 x 176.58 um, 52.1% at the floorplan | B3 | met |
+| size | about 50,000 placed instances, 12 SRAMs | 127,377 placed cells on the final database, 43,479 of them buffers | S2, B3 | missed |
+| query latency | at most 7 cycles | 6 cycles | S2 | met |
+| through-bus | exactly 2 cycles | 2 cycles | S2 | met |
+| CTU cycles | at most 13,072 | 13,052 | S2 | met |
+| testbench | all runs pass, on RTL and netlists | 15 of 15 on the RTL, every run on the synthesised and the final netlist | S2 | met |
+| coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S2 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S2 | met |
+| four-state | no control output unknown after reset | passes on the RTL | B3 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 13 checks on stale pending rows (since removed), 11 open | S2 | open |
 
 ## Using the repository
 
