@@ -161,4 +161,6 @@ power from the bumps.
 Not run or not checked
 ----------------------
 
-Setup and hold repair after the tree, and hold repair at any stage.
+Setup, hold and slew repair after the tree and after global route were left out of all three
+runs. B2's and B3's placements were not timed at placement, and no run rebuilt the tree with the
+gaps as obstructions. The first whole sign-off run on B3 is recorded in ``signoff_b3.rst``.

@@ -108,10 +108,26 @@ one trunk buffer drives over a wide area.
 IR drop
 -------
 
-Static drop at the workload's power (98.4 mW), fed at the 105 bump points of each rail: VSS
-reaches 2.14% (15.0 mV) at pointer-map bank 0, against the specification's 2%, and VDD stays
-within it. The flow's own analysis, fed over the whole M9 mesh with vectorless power, read 7.9%
-on VDD, so the two disagree by more than the feed alone explains. That was not traced. The grid's
+Static drop at the workload's power (98.4 mW) at the typical corner (0.70 V), fed at the 105 bump
+points of each rail: VSS reaches 2.14% (15.0 mV) at pointer-map bank 0, against the
+specification's 2%, and VDD 1.76% (12.3 mV) at pointer-map bank 3. The worst drop per tile, from
+the command's voltage lists, is highest at the south corners, where the pointer-map macros sit::
+
+    VDD, worst drop in mV per tile of 50 x 45 um, north row first
+      7.1   8.3   9.1  10.5   8.9  10.0   9.3
+      9.3  10.1  11.9   9.7   9.6  10.1   9.8
+      6.9   8.2   9.6   9.1   9.1   8.6  10.8
+      7.4   8.1   3.9   3.6   3.2   9.7  12.3
+
+    VSS, worst drop in mV per tile of 50 x 45 um, north row first
+      7.0   8.0   7.0   7.0   7.1   6.5   6.5
+      8.5  11.0   9.9   8.9   9.3   8.2   9.3
+     11.7  10.3  11.9  12.0  11.4   7.7   8.1
+     15.0  13.3   8.4   5.0   5.5  12.0  12.6
+
+The flow's own analysis at SS (0.63 V), with its vectorless power and the supply fed over the
+whole M9 mesh, read 49.5 mV (7.9%) on VDD. The two differ in corner, power and feed, and were not
+compared further. The grid's
 M5-to-M8 stacks have had two rows of cuts since B2, which adds resistance between the straps and
 the mesh.
 
