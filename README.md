@@ -37,10 +37,10 @@ floorplan check of CI's placement.
 | max transition | 70 ps data, 45 ps clock | 6,944 pins over at SS (worst 578 ps); clock pins 203 ps worst at SS | S2, B3 | open |
 | clock layers | M5 to M7 above the leaf buffers | 748 of 1,101 trunk nets have pieces below M5 | B3 | open |
 | routing | no overflow, no DRC | global route 146 overflow, detailed route 72 violations, 62 router markers and 10 shorts in sign-off | B3, S2 | open |
-| IR drop | 2% per rail | VSS 2.14% (15 mV), VDD within 2%, at the workload's power from the bumps | S2 | open |
+| IR drop | 2% per rail | VSS 2.14% (15 mV), VDD 1.76% (12 mV), at the workload's power from the bumps | S2 | open |
 | SLVT share | at most 32% of cells | 5.4% (6,872 of 127,377) on the final database | B3 | met |
 | scan | 8 chains, every flop | scan shift through all 8 chains passes on the final netlist, 17,942 flops | B3 | met |
-| outline | 2:1, 52% start utilisation | die 353.16 x 176.58 um, 52.1% at the floorplan | B3 | met |
+| outline | 2:1, 52% start utilisation | die 353.16 x 176.58 um, 52.1% at the floorplan | B1 | met |
 | size | about 50,000 placed instances, 12 SRAMs | 127,377 placed cells on the final database, 43,479 of them buffers | S2, B3 | missed |
 | query latency | at most 7 cycles | 6 cycles | S2 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S2 | met |
