@@ -231,6 +231,10 @@ The write port is held when fewer than four slots are free. Every accepted write
 slot then finds one in its first stage, so a write never waits for a slot inside the block, and an
 abort is never blocked behind a write.
 
+The free-slot count (``STATUS``) is exact in every cycle. Inside, the count register takes a take
+one cycle late from a flop of its own, and the output subtracts that flop, because the take comes
+at the end of the write's bit test and would otherwise reach all eleven count flops in its cycle.
+
 Pipelines
 ---------
 

@@ -282,6 +282,7 @@ module ncs #(
         .write_valid       (write_stage_valid),
         .write_handle      (write_stage_handle),
         .write_decode      (write_stage_decode),
+        .write_unit        (write_stage_unit),
         .write_open        (write_open),
         .write_known       (write_known),
         .write_new         (write_new),

@@ -30,16 +30,12 @@ module ncs_allocator (
     logic [QUARANTINE-1:0]      quarantine_valid;
     logic [QUARANTINE-1:0][9:0] quarantine_slot;
     logic [10:0]      count;
+    logic             take_late;
     logic             release_valid;
     logic [9:0]       release_slot;
     logic             restart;
 
-    logic [10:0] count_less;
-    logic [10:0] count_more;
-
     assign restart = !rst_n || advance_clear;
-    assign count_less = count - 1'b1;
-    assign count_more = count + 1'b1;
     assign release_valid = quarantine_valid[QUARANTINE-1];
     assign release_slot = quarantine_slot[QUARANTINE-1];
 
@@ -158,22 +154,23 @@ module ncs_allocator (
         end
     end
 
-    // quarantine line and count
+    // quarantine line and count. A take reaches the count register one cycle late, from its own
+    // flop, so that the late stage-1 take drives one flop and not the eleven of the count: the
+    // register holds the free slots plus the take of the cycle before, and the output subtracts it.
+    // The output is the free-slot count of every cycle, as if the count took the take at once.
     always_ff @(posedge clk) begin
         if (restart) begin
             quarantine_valid <= '0;
             turn <= '0;
+            take_late <= 1'b0;
             count <= 11'(4 * INSIDE_SLOTS);
         end else begin
             quarantine_valid <= {quarantine_valid[QUARANTINE-2:0], free_valid};
             if (take) begin
                 turn <= offer_bank + 1'b1;
             end
-            if (take && !release_valid) begin
-                count <= count_less;
-            end else if (release_valid && !take) begin
-                count <= count_more;
-            end
+            take_late <= take;
+            count <= count - 11'(take_late) + 11'(release_valid);
         end
     end
 
@@ -181,6 +178,6 @@ module ncs_allocator (
         quarantine_slot <= {quarantine_slot[QUARANTINE-2:0], free_slot};
     end
 
-    assign free_slots = count;
+    assign free_slots = count - 11'(take_late);
 
 endmodule

@@ -28,6 +28,7 @@ module ncs_version_table #(
     input  logic                              write_valid,
     input  logic [4:0]                        write_handle,
     input  logic [255:0]                      write_decode,
+    input  logic [7:0]                        write_unit,
     output logic                              write_open,
     output logic                              write_known,
     output logic                              write_new,
@@ -244,10 +245,13 @@ module ncs_version_table #(
         mark_decode[mark_unit] = 1'b1;
     end
 
-    // the late mark names the unit of the write in stage 1
+    // the late mark names the unit of the write in stage 1: a compare of the two binary units,
+    // which are registers, in place of a 256-bit test across the one-hot unit. The one-hot unit
+    // and the binary unit are loaded together at acceptance, so the two agree whenever a write
+    // is in stage 1.
     logic mark_hit;
 
-    assign mark_hit = mark_valid && |(mark_decode & write_decode);
+    assign mark_hit = mark_valid && mark_unit == write_unit;
 
     // Write stage 1: map the handle and test the unit's bit. The unit comes as the one-hot
     // register loaded at acceptance, and the row update below does not wait for the test,
