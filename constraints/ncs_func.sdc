@@ -67,17 +67,22 @@ set_input_delay {*}$core -min 0 [get_ports {thru_in[*]}]
 set_output_delay {*}$core -max 625 [get_ports {thru_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {thru_out[*]}]
 
-# Reset and scan
-set_input_delay {*}$core -max 500 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Reset and scan chains 0 to 6
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 500 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
-# Register port
-set_input_delay {*}$regport -max 4000 [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$regport -min 0 [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$regport -max 4000 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$regport -min 0 [get_ports {reg_ack reg_rdata[*]}]
+# Register port and scan chain 7
+# Chain 7 runs through the register port's flops on reg_clk, so its ports are timed on reg_clk.
+set_input_delay {*}$regport -max 4000 [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set_input_delay {*}$regport -min 0 [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set_output_delay {*}$regport -max 4000 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
+set_output_delay {*}$regport -min 0 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 
 # Clock-domain crossings
 # reg_clk and clk are asynchronous. Request and acknowledge cross through two-flop synchronisers and
