@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/ncs.v constraints/ncs_func.sdc constraints
   flow/rc.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pool_gaps.tcl flow/pdn.tcl flow/bumps.tcl \
   flow/scan_swap.tcl
 GPLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/rc.tcl flow/scan.tcl flow/scan_stitch.tcl
-DPLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place_pre.tcl flow/pool_gaps.tcl
+DPLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/resize_post.tcl flow/detail_place_pre.tcl flow/pool_gaps.tcl
 
 # stamp NAME, INPUTS, SETTINGS: rewrite the stamp only when the hash of the inputs and settings changes
 define stamp
@@ -110,7 +110,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/dplace
 # Clock tree, routing and GDS
 
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/ncs_func.sdc constraints/ncs_grade.tcl \
-  flow/config.mk flow/clock_route.mk flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/pool_gaps.tcl
+  flow/config.mk flow/clock_route.mk flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/pool_gaps.tcl
 GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/clock_route.mk flow/rc.tcl flow/global_route_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/clock_route.mk flow/rc.tcl
 FINAL_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/clock_route.mk flow/rc.tcl

@@ -45,8 +45,14 @@ export PDN_TCL = $(NCS_ROOT)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# The placer's timing-driven repair is kept only below an overflow of 0.3, where wires are near
+# their final length. Kept at every overflow, it added about 44,000 buffers at 0.63 (C1); kept at
+# none, the later repair_design buffered a placement that had not made room for them (C2).
+export GPL_KEEP_OVERFLOW = 0.3
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(NCS_ROOT)/flow/resize_post.tcl
+export NCS_PLACE_REPAIR_ITERATIONS = 4000
 export PRE_DETAIL_PLACE_TCL = $(NCS_ROOT)/flow/detail_place_pre.tcl
 
 # Routing layers: signals and clocks on M2 to M7, M8 and M9 carry only the supply mesh
