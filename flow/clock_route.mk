@@ -11,16 +11,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export PRE_CTS_TCL = $(NCS_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(NCS_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP = 29
 export NCS_SDC = $(NCS_ROOT)/constraints/ncs_func.sdc
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 50
+# From the tap net's driver to the SRAM pin: taken as 25 ps, it measured about 73 ps on C1's tree,
+# and the SRAMs came out only 3 ps ahead
+export SRAM_CLOCK_STAGE = 70
 export HOLD_SLACK_MARGIN = 10
 
-# The first full pass leaves timing repair after the tree to the next pass. On placement B1,
-# setup repair of the worst 10% of 3,739 failing endpoints ran for 45 minutes with the worst
-# slack stuck near -140 ps. Hold repair against this tree had placed 3,137 buffers for 1,690 of
-# 12,119 endpoints when it was stopped (runs/route_trial.rst).
-export NCS_CTS_REPAIR = none
+# Hold repair only. On C1's placement (lab run L1) with this tree it added 18,688 buffers in 34 minutes for
+# 15,515 failing endpoints and left -79 ps at FF (the SRAM inputs). Setup repair after the tree ran
+# for 45 minutes on B1 with the worst slack stuck near -140 ps, so it is left out.
+export NCS_CTS_REPAIR = -hold
 
 # Global route
 export CLOCK_TRUNK_LAYERS = M5-M7

@@ -58,6 +58,10 @@ proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
 
+# Group balance of clk on the legal tree, before the SRAMs take their lead from it
+source $::env(NCS_ROOT)/flow/cts_balance.tcl
+detailed_placement
+
 # Nets of each clock's free tree, with the arrival at their driver (slow corner) and the places of
 # their pins
 set_propagated_clock [all_clocks]
@@ -75,7 +79,7 @@ foreach inst [$block getInsts] {
 # Each SRAM clock pin gets a buffer of its own beside it, fed from a free-tree net close by whose
 # arrival puts the macro clock SRAM_CLOCK_LEAD ahead of the registers that drive its inputs, against
 # the SRAMs' 50 ps hold. Its 25 fF pin stays off the shared tree nets. The buffer and its short
-# wire are taken as 25 ps at the slow corner.
+# wire are taken as SRAM_CLOCK_STAGE at the slow corner.
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set reach [expr {60 * $dbu}]
 set index 0
@@ -97,7 +101,7 @@ foreach entry $::sram_clock_pins {
   }
   if {![dict size $flops]} { utl::error FLW 932 "no register drives $name" }
   set arrivals [lmap clock_pin [dict values $flops] { arrival $clock_pin }]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD) - 25.0}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_STAGE)}]
 
   set best ""
   set best_error 0
