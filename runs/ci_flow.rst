@@ -10,8 +10,8 @@ drive, so ``make ci-flow`` places the variant ``ci`` (``VARIANT=ci``, with
 ``GPL_TIMING_DRIVEN=0``), in its own results folder, and runs on it the floorplan check, the
 check's test on a damaged copy and ``signoff run --early``.
 
-Run C1
-------
+Run CI1
+-------
 
 ``make ci-flow`` with the synthesised netlist already built (synthesis takes another 7 minutes,
 five of them in ABC), 8 threads:

@@ -90,7 +90,7 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 57.6% after repair, 119,959 cells and 9,104 taps
      - ``place_versions12.rst``
-   * - C1
+   * - CI1
      - P5's flow, variant ``ci`` (placement without timing drive)
      - global placement
      - not timed
@@ -200,3 +200,34 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - 62 router markers, 4 DRC markers in 130 windows
      - 18,058 (59.4%)
      - ``signoff_b3.rst``
+   * - C1
+     - commit d6b7a45 (take path shortened), B3's flow
+     - detailed placement
+     - -409
+     - -204
+     - not run
+     - not run
+     - not run
+     - 17,909
+     - ``place_c.rst``
+   * - C2
+     - C1 with none of the placer's repair kept
+     - detailed placement
+     - -2,396
+     - -10,286
+     - not run
+     - not run
+     - not run
+     - 18,607
+     - ``place_c.rst``
+   * - C3
+     - C1 with the placer's repair kept below 0.3 overflow and setup repair after placement
+       (commit a50c2c4)
+     - detailed placement
+     - -166
+     - -101
+     - not run
+     - not run
+     - not run
+     - 18,101
+     - ``place_c.rst``

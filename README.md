@@ -17,21 +17,23 @@ SIGNOFF FAIL: 13 checks failed only on rows of the pending list that had nothing
 was left out of this pass, so setup, hold and slew miss by wide margins.
 Every failure stands in `signoff/pending` with its figure and cause.
 
-RTL freeze: the RTL of commit e6cfb82 is frozen (`VERSIONS` = 12, 91,676 synthesised cells). The
-outline that the 52% starting utilisation gave is a die of 353.16 x 176.58 um and a core of
-348.84 x 172.26 um (from 2.16, 2.16 to 351.00, 174.42 um). Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL of commit e6cfb82 was frozen (`VERSIONS` = 12, 91,676 synthesised cells), and
+runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
+(the write's take, `runs/place_c.rst`), without changing its behaviour in any cycle; runs C1 to C3
+are on that RTL (90,466 synthesised cells). The outline that the 52% starting utilisation gave is a
+die of 353.16 x 176.58 um and a core of 348.84 x 172.26 um (from 2.16, 2.16 to 351.00, 174.42 um).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures name the run that gave them (`runs/index.rst`). B3 is the first full pass of the frozen
 RTL (flow of commit b63d939), judged by the whole sign-off run S2 (`runs/signoff_b3.rst`). P8 is
-the timing-driven placement of the frozen RTL, F2 CI's function checks on commit cbd48d1, C1 the
-floorplan check of CI's placement.
+the timing-driven placement of the frozen RTL, C3 the placement of the current RTL and flow
+(`runs/place_c.rst`), F2 CI's function checks on commit cbd48d1.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -66 ps at SS with OCV, aging and uncertainty, ideal clocks (P8); -183 ps with the pool gaps closed (B1) | P8, B1 | open |
+| core clock | 800 MHz (1.25 ns) | placed WNS -166 ps at SS with OCV, aging and uncertainty, ideal clocks, TNS -101 ns (C3); -66 ps before the pool gaps were closed (P8) | C3, P8 | open |
 | setup at SS, 4% aging | slack >= 0 | -518 ps, 6,483 of 38,114 endpoints, TNS -1,154 ns, routed and extracted, no repair after the tree | S2 | open |
 | hold at SS and FF | slack >= 0 | -200 ps at SS and -132 ps at FF, about 5,000 and 6,600 endpoints, no hold repair | S2 | open |
 | max transition | 70 ps data, 45 ps clock | 6,944 pins over at SS (worst 578 ps); clock pins 203 ps worst at SS | S2, B3 | open |
