@@ -231,3 +231,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 18,101
      - ``place_c.rst``
+   * - B4
+     - C3 with the balanced tree and hold repair (commit f120e77)
+     - global route, stopped
+     - -403 after the tree, -577 after global route
+     - -435 after the tree, -948 after global route
+     - -141 ps at SS, -137 ps at FF after 19,854 hold buffers
+     - 1,848
+     - not run
+     - 20,158
+     - ``route_b4.rst``

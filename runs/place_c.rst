@@ -70,6 +70,18 @@ repair below an overflow of 0.3 (its second timing iteration, at 0.195) and then
 setup slack once (7.5 minutes): -166 ps, TNS -101 ns, 131,818 instances. Its failing endpoints
 are 1,263 in the version table, 342 in the commit unit and 197 in the pointer map.
 
+C3's worst group is the same in kind as C1's after its repair: ``u_commit.step_unit`` to the
+commit unit's pending copy (144 endpoints, -166 ps), with ``u_pointer_map.gen_bank[*].writeback_full``
+(-154 ps) and ``query_map_owner`` to the queue counters (-160 ps) next. Read by place, the worst
+path leaves the commit unit at (154, 47) um, reaches pointer-map logic at (4, 61) um above the
+bank-0 macro, and returns to (250, 24) um in the same cycle, about 500 um of wire::
+
+      85.4 place161219/Y      (236, 52)  step_unit fan-out
+     852.7 place129991/Y      (154, 47)
+     976.9 _104297_/Y         (4, 61)    pointer-map logic west of the bank-0 pair
+    1185.6 _104352_/Y         (170, 53)
+    1355.7 _106575_/Y         (247, 16)  slack -166.5 at u_commit.u_pending.stored
+
 The specification's -62 ps at placement is not met. The cause we see in C1 and C3 is the south
 region: the version table, the commit unit, the write stage and the pointer-map logic need more
 than the area between the pointer-map pairs, so the placer spreads them into the side strips, and
