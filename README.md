@@ -15,7 +15,9 @@ the first whole `signoff run` (S2) has judged it in both modes at every corner. 
 SIGNOFF FAIL: 13 checks failed only on rows of the pending list that had nothing left to fail
 (those rows are now removed), and 11 checks miss with a pending row. Timing repair after the tree
 was left out of this pass, so setup, hold and slew miss by wide margins.
-Every failure stands in `signoff/pending` with its figure and cause.
+Every failure stands in `signoff/pending` with its figure and cause. Run B4 takes the current RTL
+and flow through the clock tree, hold repair and global route (`runs/route_b4.rst`), where setup
+(-577 ps), overflow (1,848) and clock slew are worse than B3's, so it was not routed further.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (`VERSIONS` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
