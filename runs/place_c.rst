@@ -56,8 +56,9 @@ All runs place the netlist of d6b7a45 (90,466 synthesised cells) on B3's floorpl
      - -101
      - 1,003 before legalising
 
-C1 no longer has a take path among its failing groups, but its placement is different enough that
-another one leads: ``u_pointer_map.gen_bank[0].tag_valid_2`` to the commit unit's pending copy at
+C1 no longer fails at the count or at ``wr_ready``. The take still reaches the allocator's free map
+at -82 ps, since the allocator stands at the east edge (its flops at x = 331 to 345 um), but its
+placement is different enough that another path leads: ``u_pointer_map.gen_bank[0].tag_valid_2`` to the commit unit's pending copy at
 -409 ps. The placer had kept 43,920 buffers inserted at an overflow of 0.63, where nets are still
 long, and logic of the pointer-map and commit units spilled from the full south region into the
 strip west of the first pool macro, at x = 12 to 19 um and y = 103 to 125 um. Setup repair of the
