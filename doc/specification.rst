@@ -321,6 +321,15 @@ registers until a free cycle. A query read of the same address in that time retu
 the write-back register in place of the macro's. That is how two updates of one pointer word (a
 fold's and a write's, for instance) can never undo each other.
 
+Each bank tests the walk's step of its own bank in every cycle, whether or not the walk offers it:
+the lock of its word, room for a modification, and a cycle that the query, the write-backs and the
+writes leave free. The walk takes the answer of the bank that it offers, so the bank's test does
+not wait for the walk's choice, and the walk keeps beside each bank's step whether the target row
+already holds its unit. The query's owner entry reaches the banks as one register for each bank,
+clear in every bank but the one that the query reads, so each bank selects its field from a
+register beside it and the four fields combine by OR. These are structure only: the cycle of
+every access is the one that the rules above give.
+
 Pool arbitration
 ~~~~~~~~~~~~~~~~
 

@@ -103,6 +103,28 @@ Run F2 (commit cbd48d1, with this case and the late mark) gives the same mutant 
 over all modules (96.7%) and 18 of 20 in control logic (90%), with the same three survivors.
 Coverage is 99.9% of lines and 99.8% of branches.
 
+Run F3 is on the RTL with the walk-step, owner, count and direction registers of the specification's
+Pointer-map bank controller (``signoff run --only lock,design,bench,coverage,mutants``). The bench
+passes 15 of 15, coverage reaches 953 of 954 lines and 416 of 417 branches (again only the walk
+state machine's default arm is missed), and mutants are caught 28 of 30 over all modules (2 others
+proved equivalent) and 18 of 20 in control logic (1 other proved equivalent). Its draw differs
+from F2's, since the RTL changed. The survivors:
+
+- ``ncs_population_count`` in the pending row's counter, bit 0 of a sum stuck at 0: the third
+  kind above, a row count that moves the fold direction's choice.
+- ``ncs_commit``, the reset of the gone entry's one-hot register (``gone_select``) stuck off.
+  The register is loaded at every walk's start before the walk uses it, and only the step state
+  reads it, so no port can show the mutant; the simulation assertion that ties it to the binary
+  register catches it, but mutants run without assertions. No test was added for it.
+- ``ncs_pointer_map``, the tag index loaded by every cycle that has no write candidate: the
+  second kind above, read only for a write's return.
+- ``ncs_allocator``, the ready slot refreshed in every cycle: the first kind above.
+
+The changes keep every cycle at the ports. A scratch copy of the bench that prints every output
+port in every cycle gave identical values on the RTL before and after them for 47 runs (the
+seven fixed runs, ``backpressure`` and ``resets`` with seeds 1 to 8, ``random`` with seeds 1 to
+24); the copy is not part of the repository, and the record of run N1 says how it was run.
+
 Protocol models
 ---------------
 

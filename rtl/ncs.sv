@@ -135,7 +135,7 @@ module ncs #(
     logic               query_map_valid;
     logic [1:0]         query_map_bank;
     logic [5:0]         query_map_address;
-    logic [ENTRIES-1:0] query_map_owner;
+    logic [3:0][ENTRIES-1:0] query_map_owner;
     logic [9:0]         query_map_slot;
     logic               write_map_request;
     logic [1:0]         write_map_bank;
@@ -149,17 +149,18 @@ module ncs #(
     logic [QW-1:0]      write_map_return_index;
     logic [9:0]         write_map_return_slot;
     logic               walk_request;
-    logic [7:0]         walk_unit;
-    logic               walk_fold;
+    logic [1:0]         walk_bank;
+    logic [3:0][7:0]    walk_step_unit;
+    logic [3:0]         walk_step_fold;
+    logic [3:0]         walk_step_has;
     logic [ENTRIES-1:0] walk_source;
     logic [ENTRIES-1:0] walk_target;
-    logic               walk_target_has;
     logic [3:0]         walk_read_free;
     logic [3:0]         walk_modify_free;
     logic               walk_set;
     logic [EW-1:0]      walk_set_entry;
     logic [7:0]         walk_set_unit;
-    logic               walk_grant;
+    logic [3:0]         walk_open;
     logic               walk_return;
 
     // state pool
@@ -356,17 +357,18 @@ module ncs #(
         .queue_count       (queue_count),
         .write_idle        (write_idle),
         .walk_request      (walk_request),
-        .walk_unit         (walk_unit),
-        .walk_fold         (walk_fold),
+        .walk_bank         (walk_bank),
+        .walk_step_unit    (walk_step_unit),
+        .walk_step_fold    (walk_step_fold),
+        .walk_step_has     (walk_step_has),
         .walk_source       (walk_source),
         .walk_target       (walk_target),
-        .walk_target_has   (walk_target_has),
         .walk_set          (walk_set),
         .walk_set_entry    (walk_set_entry),
         .walk_set_unit     (walk_set_unit),
         .walk_read_free    (walk_read_free),
         .walk_modify_free  (walk_modify_free),
-        .walk_grant        (walk_grant),
+        .walk_open         (walk_open),
         .walk_return       (walk_return),
         .internal_valid    (internal_valid),
         .internal_position (internal_position),
@@ -481,14 +483,15 @@ module ncs #(
         .write_return_index (write_map_return_index),
         .write_return_slot  (write_map_return_slot),
         .walk_request       (walk_request),
-        .walk_unit          (walk_unit),
-        .walk_fold          (walk_fold),
+        .walk_bank          (walk_bank),
+        .walk_step_unit     (walk_step_unit),
+        .walk_step_fold     (walk_step_fold),
+        .walk_step_has      (walk_step_has),
         .walk_source        (walk_source),
         .walk_target        (walk_target),
-        .walk_target_has    (walk_target_has),
         .walk_read_free     (walk_read_free),
         .walk_modify_free   (walk_modify_free),
-        .walk_grant         (walk_grant),
+        .walk_open          (walk_open),
         .walk_return        (walk_return),
         .free_valid         (free_valid),
         .free_slot          (free_slot)

@@ -59,17 +59,18 @@ module ncs_commit #(
 
     // pointer-map walk port
     output logic                              walk_request,
-    output logic [7:0]                        walk_unit,
-    output logic                              walk_fold,
+    output logic [1:0]                        walk_bank,
+    output logic [3:0][7:0]                   walk_step_unit,
+    output logic [3:0]                        walk_step_fold,
+    output logic [3:0]                        walk_step_has,
     output logic [ENTRIES-1:0]                walk_source,
     output logic [ENTRIES-1:0]                walk_target,
-    output logic                              walk_target_has,
     output logic                              walk_set,
     output logic [EW-1:0]                     walk_set_entry,
     output logic [7:0]                        walk_set_unit,
     input  logic [3:0]                        walk_read_free,
     input  logic [3:0]                        walk_modify_free,
-    input  logic                              walk_grant,
+    input  logic [3:0]                        walk_open,
     input  logic                              walk_return,
 
     // advance
@@ -239,6 +240,8 @@ module ncs_commit #(
     logic                       walk_finish;
     logic [EW-1:0]              gone_entry;
     logic [EW-1:0]              survivor_entry;
+    logic [ENTRIES-1:0]         gone_select;
+    logic [ENTRIES-1:0]         survivor_select;
 
     assign walk_queue_push = command_commit || command_abort;
 
@@ -302,6 +305,9 @@ module ncs_commit #(
     logic [255:0]       target_next;
     logic [3:0]         step_valid;
     logic [3:0][7:0]    step_unit;
+    logic [3:0]         step_has;
+    logic [3:0]         step_has_load;
+    logic [7:0]         walk_unit;
     logic [3:0]         step_blocked;
     logic [3:0]         step_modify;
     logic [3:0]         step_ready;
@@ -318,8 +324,6 @@ module ncs_commit #(
     logic [3:0][7:0]    bank_unit;
     logic [8:0]         pending_count;
     logic [8:0]         target_count;
-    logic [EW-1:0]      source_entry;
-    logic [EW-1:0]      destination_entry;
 
     assign walk_pause = is_advance;
     assign walk_queue_pop = walk_state == WALK_IDLE && walk_queue_count != '0 && !walk_pause;
@@ -353,30 +357,36 @@ module ncs_commit #(
 
     assign write_set_row = {256{late_new && late_entry[walk_entry]}} & write_decode;
 
-    // Row sizes. One set of chunk counters serves both rows, the pending row in the target cycle
-    // and the target row in the count cycle, and the decide cycle sums the registered counts.
-    logic [255:0]    count_row;
-    logic [3:0][6:0] row_chunk;
+    // Row sizes. The pending row is counted in the target cycle and the target row in the count
+    // cycle, each by counters of its own, so that the state selects only the loads of the count
+    // registers, and the decide cycle sums the registered counts.
+    logic [3:0][6:0] pending_chunk;
+    logic [3:0][6:0] target_chunk;
     logic [3:0][6:0] pending_chunk_q;
     logic [3:0][6:0] target_chunk_q;
-
-    assign count_row = walk_state == WALK_TARGET ? pending : target_row;
 
     for (genvar c = 0; c < 4; c++) begin : gen_count
         ncs_population_count #(
             .WIDTH (64)
-        ) u_count (
-            .bits  (count_row[64 * c +: 64]),
-            .count (row_chunk[c])
+        ) u_pending_count (
+            .bits  (pending[64 * c +: 64]),
+            .count (pending_chunk[c])
+        );
+
+        ncs_population_count #(
+            .WIDTH (64)
+        ) u_target_count (
+            .bits  (target_row[64 * c +: 64]),
+            .count (target_chunk[c])
         );
     end
 
     always_ff @(posedge clk) begin
         if (walk_state == WALK_TARGET) begin
-            pending_chunk_q <= row_chunk;
+            pending_chunk_q <= pending_chunk;
         end
         if (walk_state == WALK_COUNT) begin
-            target_chunk_q <= row_chunk;
+            target_chunk_q <= target_chunk;
         end
     end
 
@@ -407,6 +417,20 @@ module ncs_commit #(
 
         assign bank_unit[b] = {bank_index[b][5:3], BANK[1], bank_index[b][2:0], BANK[0]};
 
+        // The target row's bit of the step's unit, held beside the step so that the step's
+        // decision needs no select from the row by the binary unit. Steps load only in the step
+        // state, where the target row changes only by a late write in a reverse walk.
+        logic [63:0] bank_target;
+
+        always_comb begin
+            for (int i = 0; i < 64; i++) begin
+                bank_target[i] = target_row[{3'(i >> 3), BANK[1], 3'(i), BANK[0]}]
+                                 || (walk_reverse && write_set_row[{3'(i >> 3), BANK[1], 3'(i), BANK[0]}]);
+            end
+        end
+
+        assign step_has_load[b] = bank_target[bank_index[b]];
+
         // a step waits for every write in flight to its unit
         always_comb begin
             step_blocked[b] = write_stage_valid && write_stage_unit == step_unit[b];
@@ -416,7 +440,7 @@ module ncs_commit #(
         end
 
         // a reverse step only reads when the folded entry already has the unit
-        assign step_modify[b] = !walk_reverse || !target_row[step_unit[b]];
+        assign step_modify[b] = !walk_reverse || !step_has[b];
         assign step_ready[b] = step_valid[b] && !step_blocked[b]
                                && (walk_is_fold && step_modify[b] ? walk_modify_free[b] : walk_read_free[b]);
         assign step_load[b] = walk_state == WALK_STEP && (!step_valid[b] || (step_issue && request_bank == BANK));
@@ -435,9 +459,17 @@ module ncs_commit #(
 
     assign walk_request = walk_state == WALK_STEP && |step_ready && !walk_pause;
     assign walk_unit = step_unit[request_bank];
-    assign walk_fold = walk_is_fold && step_modify[request_bank];
-    assign walk_target_has = walk_is_fold && !walk_reverse && target_row[walk_unit];
-    assign step_issue = walk_request && walk_grant;
+    assign walk_bank = request_bank;
+
+    // Each pointer-map bank sees its own step and answers whether it would take it in this
+    // cycle, so that neither the lock test nor the answer waits for the choice of the bank.
+    for (genvar b = 0; b < 4; b++) begin : gen_step_port
+        assign walk_step_unit[b] = step_unit[b];
+        assign walk_step_fold[b] = walk_is_fold && step_modify[b];
+        assign walk_step_has[b] = walk_is_fold && !walk_reverse && step_has[b];
+    end
+
+    assign step_issue = walk_request && walk_open[request_bank];
 
     // a reverse step that moves a field also gives the folded entry the unit's bit
     assign walk_set = step_issue && walk_reverse && step_modify[request_bank];
@@ -451,22 +483,15 @@ module ncs_commit #(
     logic [QUEUE_DEPTH-1:0] gone_queued;
 
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_gone
-        assign gone_queued[k] = queue_valid[k] && queue_entry[k][gone_entry];
+        assign gone_queued[k] = queue_valid[k] && |(queue_entry[k] & gone_select);
     end
 
     assign walk_finish = walk_state == WALK_STEP && step_valid == '0 && !pending_found
                          && !write_stage_valid && gone_queued == '0 && !walk_pause;
 
-    assign source_entry = walk_reverse ? walk_target_entry : walk_entry_q;
-    assign destination_entry = walk_reverse ? walk_entry_q : walk_target_entry;
     assign walk_set_entry = walk_entry_q;
-
-    always_comb begin
-        walk_source = '0;
-        walk_target = '0;
-        walk_source[source_entry] = 1'b1;
-        walk_target[destination_entry] = 1'b1;
-    end
+    assign walk_source = gone_select;
+    assign walk_target = survivor_select;
 
     always_comb begin
         pending_next = pending;
@@ -585,13 +610,38 @@ module ncs_commit #(
         for (int b = 0; b < 4; b++) begin
             if (step_load[b]) begin
                 step_unit[b] <= bank_unit[b];
+                step_has[b] <= step_has_load[b];
+            end else if (walk_reverse && write_set_row[step_unit[b]]) begin
+                step_has[b] <= 1'b1;
             end
         end
     end
 
-    // the gone entry merges into the survivor, and a reclaimed entry is simply gone
-    assign gone_entry = walk_reverse ? walk_target_entry : walk_entry_q;
-    assign survivor_entry = walk_reverse ? walk_entry_q : walk_target_entry;
+    // The gone entry merges into the survivor, and a reclaimed entry is simply gone. Both are
+    // registers of their own, binary and one-hot, written where the walk's entries and its
+    // direction are, so that the walk's end and its merge need no select by the direction.
+    logic               decide_reverse;
+
+    assign decide_reverse = target_count < pending_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || advance_clear) begin
+            gone_entry <= '0;
+            survivor_entry <= '0;
+            gone_select <= ENTRIES'(1);
+            survivor_select <= ENTRIES'(1);
+        end else if (walk_state == WALK_IDLE && walk_queue_pop) begin
+            gone_entry <= walk_entry;
+            survivor_entry <= walk_parent;
+            gone_select <= ENTRIES'(1) << walk_entry;
+            survivor_select <= ENTRIES'(1) << walk_parent;
+        end else if (walk_state == WALK_DECIDE && decide_reverse) begin
+            gone_entry <= walk_target_entry;
+            survivor_entry <= walk_entry_q;
+            gone_select <= ENTRIES'(1) << walk_target_entry;
+            survivor_select <= ENTRIES'(1) << walk_entry_q;
+        end
+    end
 
 `ifndef SYNTHESIS
     // every unit of the freed row has had its step by the end of a reclaim or a forward fold
@@ -608,6 +658,30 @@ module ncs_commit #(
     always_ff @(posedge clk) begin
         if (rst_n && !advance_clear) begin
             assert (!(walk_finish && !walk_reverse) || (walk_row & ~walked) == '0);
+        end
+    end
+
+    // the gone and surviving entries follow the walk's direction
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (gone_entry == (walk_reverse ? walk_target_entry : walk_entry_q));
+            assert (survivor_entry == (walk_reverse ? walk_entry_q : walk_target_entry));
+            assert (gone_select == ENTRIES'(1) << gone_entry && survivor_select == ENTRIES'(1) << survivor_entry);
+        end
+    end
+
+    // a valid step's target bit is the target row's bit of its unit, and a step of bank b is a
+    // unit of bank b
+    for (genvar b = 0; b < 4; b++) begin : gen_step_check
+        logic [7:0] unit;
+
+        assign unit = step_unit[b];
+
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                assert (!(walk_state == WALK_STEP && step_valid[b]) || step_has[b] == target_row[unit]);
+                assert (!step_valid[b] || {unit[4], unit[0]} == 2'(b));
+            end
         end
     end
 `endif

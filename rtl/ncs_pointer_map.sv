@@ -19,7 +19,7 @@ module ncs_pointer_map #(
     input  logic               query_valid,
     input  logic [1:0]         query_bank,
     input  logic [5:0]         query_address,
-    input  logic [ENTRIES-1:0] query_owner,
+    input  logic [3:0][ENTRIES-1:0] query_owner,
     output logic [9:0]         query_slot,
 
     // write queue
@@ -37,14 +37,15 @@ module ncs_pointer_map #(
 
     // walk steps
     input  logic               walk_request,
-    input  logic [7:0]         walk_unit,
-    input  logic               walk_fold,
+    input  logic [1:0]         walk_bank,
+    input  logic [3:0][7:0]    walk_step_unit,
+    input  logic [3:0]         walk_step_fold,
+    input  logic [3:0]         walk_step_has,
     input  logic [ENTRIES-1:0] walk_source,
     input  logic [ENTRIES-1:0] walk_target,
-    input  logic               walk_target_has,
     output logic [3:0]         walk_read_free,
     output logic [3:0]         walk_modify_free,
-    output logic               walk_grant,
+    output logic [3:0]         walk_open,
     output logic               walk_return,
     output logic               free_valid,
     output logic [9:0]         free_slot
@@ -64,27 +65,39 @@ module ncs_pointer_map #(
         return field;
     endfunction
 
-    logic [1:0] walk_bank;
-    logic [5:0] walk_address;
-
-    assign walk_bank = {walk_unit[4], walk_unit[0]};
-    assign walk_address = {walk_unit[7:5], walk_unit[3:1]};
-
     // query pipeline, stages 1 and 2
-    logic [1:0] query_bank_1;
     logic [5:0] query_address_1;
-    logic [1:0] query_bank_2;
     logic [5:0] query_address_2;
 
     always_ff @(posedge clk) begin
-        query_bank_1 <= query_bank;
         query_address_1 <= query_address;
-        query_bank_2 <= query_bank_1;
         query_address_2 <= query_address_1;
     end
 
+`ifndef SYNTHESIS
+    // the owner of a query's read reaches only the bank that the query reads
+    logic       query_valid_1;
+    logic       query_valid_2;
+    logic [1:0] query_bank_1;
+    logic [1:0] query_bank_2;
+
+    always_ff @(posedge clk) begin
+        query_valid_1 <= rst_n && query_valid;
+        query_valid_2 <= rst_n && query_valid_1;
+        query_bank_1 <= query_bank;
+        query_bank_2 <= query_bank_1;
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : gen_owner_check
+        always_ff @(posedge clk) begin
+            if (rst_n && query_valid_2) begin
+                assert (2'(b) == query_bank_2 || query_owner[b] == '0);
+            end
+        end
+    end
+`endif
+
     logic [3:0]       bank_write_grant;
-    logic [3:0]       bank_walk_grant;
     logic [3:0]       bank_write_return;
     logic [3:0]       bank_walk_return;
     logic [3:0]       bank_free_valid;
@@ -141,6 +154,8 @@ module ncs_pointer_map #(
         logic walk_here;
         logic grant_write;
         logic grant_walk;
+        logic [5:0] walk_address;
+        logic walk_fold;
 
         logic       rmw_1;
         logic       rmw_2;
@@ -174,15 +189,19 @@ module ncs_pointer_map #(
         endfunction
 
         // Candidates come from registered state. The query's claim, decided from the port in the
-        // same cycle, is the last gate.
+        // same cycle, is the last gate. The bank tests the walk's step of its own bank whether or
+        // not the walk offers it, and the walk takes the answer of the bank that it offers.
+        assign walk_address = {walk_step_unit[b][7:5], walk_step_unit[b][3:1]};
+        assign walk_fold = walk_step_fold[b];
         assign write_allowed = !locked(write_address) && (!write_new || occupancy < 2'd2);
         assign walk_allowed = !locked(walk_address) && (!walk_fold || occupancy < 2'd2);
         assign write_here = write_request && write_bank == 2'(b);
         assign walk_here = walk_request && walk_bank == 2'(b);
         assign write_candidate = !writeback_request && write_here && write_allowed;
+        assign walk_open[b] = !writeback_request && !write_candidate && walk_allowed && !query_claim;
         assign walk_candidate = !writeback_request && !write_candidate && walk_here && walk_allowed;
         assign grant_write = write_candidate && !query_claim;
-        assign grant_walk = walk_candidate && !query_claim;
+        assign grant_walk = walk_here && walk_open[b];
         assign maintenance_address = writeback_request ? issue_address : write_candidate ? write_address : walk_address;
 
         always_ff @(posedge clk) begin
@@ -190,11 +209,11 @@ module ncs_pointer_map #(
                 assert (!(grant_write || grant_walk) || !locked(grant_write ? write_address : walk_address));
                 assert (!to_spare || !spare_full || move_up);
                 assert (!(query_claim && grant_write) && !(query_claim && grant_walk));
+                assert (!walk_here || {walk_step_unit[b][4], walk_step_unit[b][0]} == 2'(b));
             end
         end
 
         assign bank_write_grant[b] = grant_write;
-        assign bank_walk_grant[b] = grant_walk;
         assign walk_read_free[b] = !writeback_request && !write_here;
         assign walk_modify_free[b] = occupancy < 2'd2 && !writeback_request && !write_here;
 
@@ -261,7 +280,7 @@ module ncs_pointer_map #(
                 tag_kind_1 <= walk_fold ? KIND_FOLD : KIND_RECLAIM;
                 tag_source_1 <= walk_source;
                 tag_target_1 <= walk_target;
-                tag_has_1 <= walk_target_has;
+                tag_has_1 <= walk_step_has[b];
                 tag_slot_1 <= '0;
                 tag_index_1 <= '0;
                 tag_address_1 <= walk_address;
@@ -323,15 +342,15 @@ module ncs_pointer_map #(
 
         assign writeback_hit = writeback_full && writeback_address == query_address_2;
         assign spare_hit = spare_full && spare_address == query_address_2;
-        assign bank_query_slot[b] = writeback_hit ? field_select(writeback_data, query_owner)
-                                  : spare_hit ? field_select(spare_data, query_owner)
-                                  : field_select(ram_read_data, query_owner);
+        assign bank_query_slot[b] = writeback_hit ? field_select(writeback_data, query_owner[b])
+                                  : spare_hit ? field_select(spare_data, query_owner[b])
+                                  : field_select(ram_read_data, query_owner[b]);
     end
 
     assign write_grant = |bank_write_grant;
-    assign walk_grant = |bank_walk_grant;
 
     always_comb begin
+        query_slot = '0;
         write_return = 1'b0;
         write_return_index = '0;
         write_return_slot = '0;
@@ -352,7 +371,10 @@ module ncs_pointer_map #(
                 free_slot = bank_free_slot[b];
             end
         end
-        query_slot = bank_query_slot[query_bank_2];
+        // the owner is clear in every bank but the query's, so the banks' fields combine by OR
+        for (int b = 0; b < 4; b++) begin
+            query_slot = query_slot | bank_query_slot[b];
+        end
     end
 
 endmodule

@@ -47,7 +47,7 @@ module ncs_query #(
     output logic                                map_valid,
     output logic [1:0]                          map_bank,
     output logic [5:0]                          map_address,
-    output logic [ENTRIES-1:0]                  map_owner,
+    output logic [3:0][ENTRIES-1:0]             map_owner,
     input  logic [9:0]                          map_slot,
 
     // write queue
@@ -214,7 +214,7 @@ module ncs_query #(
     logic               valid_2;
     logic               internal_2;
     logic [9:0]         target_2;
-    logic [ENTRIES-1:0] owner_2;
+    logic [3:0][ENTRIES-1:0] owner_2;
     logic               map_read_2;
     logic               outside_read_2;
     logic [9:0]         outside_slot_2;
@@ -241,7 +241,11 @@ module ncs_query #(
         owner_match_2 <= owner_match;
         internal_2 <= internal_1;
         target_2 <= target_1;
-        owner_2 <= resolve_owner;
+        // one copy of the owner for each pointer-map bank, clear but in the query's bank, so
+        // that each bank's field select has its own register beside it
+        for (int b = 0; b < 4; b++) begin
+            owner_2[b] <= resolve_owner & {ENTRIES{{position_1[4], position_1[0]} == 2'(b)}};
+        end
         outside_slot_2 <= outside_slot_1;
     end
 
