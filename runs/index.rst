@@ -241,3 +241,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 20,158
      - ``route_b4.rst``
+   * - N1
+     - walk-step, owner, count and direction registers (commit 10d7831), C3's flow
+     - detailed placement
+     - -43
+     - -21
+     - not run
+     - not run
+     - not run
+     - 17,952
+     - ``place_n.rst``

@@ -15,14 +15,18 @@ the first whole `signoff run` (S2) has judged it in both modes at every corner. 
 SIGNOFF FAIL: 13 checks failed only on rows of the pending list that had nothing left to fail
 (those rows are now removed), and 11 checks miss with a pending row. Timing repair after the tree
 was left out of this pass, so setup, hold and slew miss by wide margins.
-Every failure stands in `signoff/pending` with its figure and cause. Run B4 takes the current RTL
-and flow through the clock tree, hold repair and global route (`runs/route_b4.rst`), where setup
+Every failure stands in `signoff/pending` with its figure and cause. Run B4 takes the RTL of commit
+d6b7a45 and the current flow through the clock tree, hold repair and global route (`runs/route_b4.rst`), where setup
 (-577 ps), overflow (1,848) and clock slew are worse than B3's, so it was not routed further.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (`VERSIONS` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
 (the write's take, `runs/place_c.rst`), without changing its behaviour in any cycle; runs C1 to C3
-are on that RTL (90,466 synthesised cells). The outline that the 52% starting utilisation gave is a
+are on that RTL (90,466 synthesised cells). Commit 10d7831 changes it again, for C3's worst placed
+paths (the walk's step, the query's owner, the row counts and the walk's direction,
+`runs/place_n.rst`), with the same port values in every cycle; run N1 is on that RTL (89,204
+synthesised cells) and places it at -43 ps, within the -62 ps that the specification allows at
+placement. The outline that the 52% starting utilisation gave is a
 die of 353.16 x 176.58 um and a core of 348.84 x 172.26 um (from 2.16, 2.16 to 351.00, 174.42 um).
 Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -31,11 +35,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Figures name the run that gave them (`runs/index.rst`). B3 is the first full pass of the frozen
 RTL (flow of commit b63d939), judged by the whole sign-off run S2 (`runs/signoff_b3.rst`). P8 is
 the timing-driven placement of the frozen RTL, C3 the placement of the current RTL and flow
-(`runs/place_c.rst`), F2 CI's function checks on commit cbd48d1.
+(`runs/place_c.rst`), N1 the placement of the RTL of commit 10d7831 (`runs/place_n.rst`), F2 CI's
+function checks on commit cbd48d1, and F3 the function checks on commit 10d7831.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -166 ps at SS with OCV, aging and uncertainty, ideal clocks, TNS -101 ns (C3); -66 ps before the pool gaps were closed (P8) | C3, P8 | open |
+| core clock | 800 MHz (1.25 ns) | placed WNS -43 ps at SS with OCV, aging and uncertainty, ideal clocks, TNS -21 ns (N1), within the -62 ps allowed at placement; not yet judged after the tree and routing on this RTL | N1 | open |
 | setup at SS, 4% aging | slack >= 0 | -518 ps, 6,483 of 38,114 endpoints, TNS -1,154 ns, routed and extracted, no repair after the tree | S2 | open |
 | hold at SS and FF | slack >= 0 | -200 ps at SS and -132 ps at FF, about 5,000 and 6,600 endpoints, no hold repair | S2 | open |
 | max transition | 70 ps data, 45 ps clock | 6,944 pins over at SS (worst 578 ps); clock pins 203 ps worst at SS | S2, B3 | open |
@@ -49,9 +54,9 @@ the timing-driven placement of the frozen RTL, C3 the placement of the current R
 | query latency | at most 7 cycles | 6 cycles | S2 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S2 | met |
 | CTU cycles | at most 13,072 | 13,052 | S2 | met |
-| testbench | all runs pass, on RTL and netlists | 15 of 15 on the RTL, every run on the synthesised and the final netlist | S2 | met |
-| coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S2 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S2 | met |
+| testbench | all runs pass, on RTL and netlists | 15 of 15 on the RTL (F3); every run on the synthesised and the final netlist of the frozen RTL (S2), not yet on netlists of the current RTL | F3, S2 | met on the RTL |
+| coverage | 90% lines and branches | 99.9% lines, 99.8% branches | F3 | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | F3 | met |
 | four-state | no control output unknown after reset | passes on the RTL | B3 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 13 checks on stale pending rows (since removed), 11 open | S2 | open |
 
