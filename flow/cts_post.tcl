@@ -62,6 +62,9 @@ proc arrival {iterm} {
 source $::env(NCS_ROOT)/flow/cts_balance.tcl
 detailed_placement
 
+# Scan chains by clock leaf, before hold repair
+source $::env(NCS_ROOT)/flow/scan_restitch.tcl
+
 # Nets of each clock's free tree, with the arrival at their driver (slow corner) and the places of
 # their pins
 set_propagated_clock [all_clocks]

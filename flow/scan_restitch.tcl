@@ -1,0 +1,183 @@
+# Scan chains stitched again once the clock tree is built, so that each chain takes the flops of
+# one clock leaf in a row. The placement stitch (scan_stitch.tcl) runs its chains in bands across
+# each stripe, which enters and leaves the tree's leaf clusters many times; every such step joins
+# two flops whose clocks share only the upper tree, and after B4's tree 11,837 of the 19,603 loads
+# that its hold buffers drove were scan inputs. A chain keeps its flops, its ports and the order
+# of a synchroniser's two stages; its leaves follow one another by their mean place in the old
+# order, and the flops of one leaf keep their old order.
+source $::env(NCS_ROOT)/flow/scan.tcl
+set block [ord::get_db_block]
+
+proc restitch_error {message} {
+  utl::error FLW 960 "scan restitch: $message"
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
+# The scan inputs that a net reaches through repeaters, and whether it reaches a port
+proc scan_reach {net} {
+  set inputs {}
+  set ports {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend inputs $iterm }
+      } elseif {[is_repeater $inst]} {
+        set output [output_of $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [list $inputs $ports]
+}
+
+# The net that a chain starts from, past the scan input's port buffer, and the pin that its last
+# flop drives, the scan output's port buffer or the port
+proc chain_start {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[output_of [[lindex $loads 0] getInst]] getNet]
+  }
+  return $net
+}
+
+proc chain_end {index} {
+  set target [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  set net [$target getNet]
+  if {$net eq "NULL"} { restitch_error "scan_out\[$index\] has no net" }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [lindex [signal_inputs [$driver getInst]] 0]
+  }
+  return $target
+}
+
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+set moved 0
+set steps_before 0
+set steps_after 0
+set report [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
+puts $report "chain\tflops\tleaves\tleaf changes before\tleaf changes after\tfirst\tlast"
+for {set index 0} {$index < $scan_chains} {incr index} {
+  # the chain as stitched
+  set start [chain_start $index]
+  set net $start
+  set order {}
+  while 1 {
+    lassign [scan_reach $net] inputs ports
+    if {[llength $inputs] > 1} { restitch_error "chain $index forks after [llength $order] flops" }
+    if {[llength $inputs] == 0} {
+      if {"scan_out\[$index\]" ni $ports} { restitch_error "chain $index ends after [llength $order] flops without its scan output" }
+      break
+    }
+    set inst [[lindex $inputs 0] getInst]
+    lappend order $inst
+    if {[llength $order] > 100000} { restitch_error "chain $index does not end" }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { restitch_error "[$inst getName] drives no net" }
+  }
+  if {![llength $order]} { restitch_error "chain $index has no flop" }
+
+  # units: a synchroniser's first stage and its second stage stay together
+  set units {}
+  set skip {}
+  for {set k 0} {$k < [llength $order]} {incr k} {
+    set inst [lindex $order $k]
+    if {$inst in $skip} continue
+    if {[is_sync_first_stage $inst]} {
+      set second [lindex $order [expr {$k + 1}]]
+      if {$second ne [next_stage $inst]} { restitch_error "[$inst getName] is not followed by its second stage" }
+      lappend skip $second
+      lappend units [list $k [leaf_of $inst] [list $inst $second]]
+    } else {
+      lappend units [list $k [leaf_of $inst] [list $inst]]
+    }
+  }
+
+  # leaves in the order of their mean place in the chain, units of a leaf in their old order
+  set leaves {}
+  foreach unit $units {
+    lassign $unit k leaf members
+    dict lappend leaves $leaf $unit
+  }
+  set keyed {}
+  dict for {leaf list} $leaves {
+    set sum 0.0
+    foreach unit $list { set sum [expr {$sum + [lindex $unit 0]}] }
+    lappend keyed [list [expr {$sum / [llength $list]}] $leaf]
+  }
+  set new {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach unit [dict get $leaves [lindex $entry 1]] { lappend new {*}[lindex $unit 2] }
+  }
+  if {[llength $new] != [llength $order]} { restitch_error "chain $index lost flops in the sort" }
+
+  set before 0
+  set after 0
+  for {set k 1} {$k < [llength $order]} {incr k} {
+    if {[leaf_of [lindex $order $k]] ne [leaf_of [lindex $order [expr {$k - 1}]]]} { incr before }
+    if {[leaf_of [lindex $new $k]] ne [leaf_of [lindex $new [expr {$k - 1}]]]} { incr after }
+  }
+
+  # stitch: each scan input straight to the output net of the flop before it
+  set net $start
+  foreach inst $new {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $net} {
+      $si disconnect
+      $si connect $net
+      incr moved
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  set target [chain_end $index]
+  if {[$target getNet] ne $net} {
+    $target disconnect
+    $target connect $net
+  }
+
+  incr steps_before $before
+  incr steps_after $after
+  puts $report [join [list $index [llength $new] [dict size $leaves] $before $after [[lindex $new 0] getName] [[lindex $new end] getName]] \t]
+  utl::report "Scan restitch: chain $index, [llength $new] flops on [dict size $leaves] leaves, leaf changes $before before, $after after"
+}
+close $report
+
+# Repeaters left without a load (those that served only a scan input that moved)
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] || [$inst isFixed]} continue
+    set output [output_of $inst]
+    if {$output eq ""} continue
+    set net [$output getNet]
+    if {$net ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+      if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set again 1
+  }
+}
+utl::report "Scan restitch: $moved scan inputs moved, leaf changes $steps_before before and $steps_after after, $removed repeaters without a load removed"
