@@ -31,10 +31,11 @@ export NCS_CTS_REPAIR = -hold
 export CLOCK_TRUNK_LAYERS = M5-M7
 export PRE_GLOBAL_ROUTE_TCL = $(NCS_ROOT)/flow/global_route_pre.tcl
 
-# The first full pass lets global route end with overflow between pool banks 1 and 2, and the
-# detailed router stop after a fixed number of passes, so that a routed database and GDS exist for
-# a whole sign-off run. Both are limits of this pass, not settings to keep.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global route may end with overflow, and the detailed router stops after a fixed number of
+# passes, so that a routed database and GDS exist for a whole sign-off run; both are limits of
+# these passes, not settings to keep. Five congestion iterations left 6,510 overflow on N2, so the
+# router gets thirty.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 6
 

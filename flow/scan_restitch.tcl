@@ -3,8 +3,11 @@
 # each stripe, which enters and leaves the tree's leaf clusters many times; every such step joins
 # two flops whose clocks share only the upper tree, and after B4's tree 11,837 of the 19,603 loads
 # that its hold buffers drove were scan inputs. A chain keeps its flops, its ports and the order
-# of a synchroniser's two stages; its leaves follow one another by their mean place in the old
-# order, and the flops of one leaf keep their old order.
+# of a synchroniser's two stages. From its scan input it goes to the nearest flop of a leaf that
+# it has not visited, takes every flop of that leaf nearest first, and goes on to the next leaf
+# from there. Taking the leaves by their mean place in the old order with their flops in the old
+# order (run N2) doubled the length of the scan wiring, since the old order crosses each leaf's
+# cluster in several bands.
 source $::env(NCS_ROOT)/flow/scan.tcl
 set block [ord::get_db_block]
 
@@ -70,6 +73,31 @@ proc leaf_of {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
+proc place_of {inst} {
+  lassign [[$inst findITerm SI] getAvgXY] ok x y
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The unit nearest to a place among a list of units; a unit is {place members}
+proc nearest_unit {place units} {
+  set best -1
+  set best_distance 0
+  set k 0
+  foreach unit $units {
+    set d [distance $place [lindex $unit 0]]
+    if {$best < 0 || $d < $best_distance} {
+      set best $k
+      set best_distance $d
+    }
+    incr k
+  }
+  return [list $best $best_distance]
+}
+
 set moved 0
 set steps_before 0
 set steps_after 0
@@ -96,7 +124,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   if {![llength $order]} { restitch_error "chain $index has no flop" }
 
   # units: a synchroniser's first stage and its second stage stay together
-  set units {}
+  set leaves {}
   set skip {}
   for {set k 0} {$k < [llength $order]} {incr k} {
     set inst [lindex $order $k]
@@ -105,27 +133,35 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       set second [lindex $order [expr {$k + 1}]]
       if {$second ne [next_stage $inst]} { restitch_error "[$inst getName] is not followed by its second stage" }
       lappend skip $second
-      lappend units [list $k [leaf_of $inst] [list $inst $second]]
+      dict lappend leaves [leaf_of $inst] [list [place_of $inst] [list $inst $second]]
     } else {
-      lappend units [list $k [leaf_of $inst] [list $inst]]
+      dict lappend leaves [leaf_of $inst] [list [place_of $inst] [list $inst]]
     }
   }
 
-  # leaves in the order of their mean place in the chain, units of a leaf in their old order
-  set leaves {}
-  foreach unit $units {
-    lassign $unit k leaf members
-    dict lappend leaves $leaf $unit
-  }
-  set keyed {}
-  dict for {leaf list} $leaves {
-    set sum 0.0
-    foreach unit $list { set sum [expr {$sum + [lindex $unit 0]}] }
-    lappend keyed [list [expr {$sum / [llength $list]}] $leaf]
-  }
+  # nearest leaf next, and within a leaf nearest flop next
   set new {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    foreach unit [dict get $leaves [lindex $entry 1]] { lappend new {*}[lindex $unit 2] }
+  set here [expr {[llength [$start getITerms]] ? [lrange [[lindex [$start getITerms] 0] getAvgXY] 1 2] : [place_of [lindex $order 0]]}]
+  set open $leaves
+  while {[dict size $open]} {
+    set best ""
+    set best_distance 0
+    dict for {leaf list} $open {
+      lassign [nearest_unit $here $list] k d
+      if {$best eq "" || $d < $best_distance} {
+        set best $leaf
+        set best_distance $d
+      }
+    }
+    set list [dict get $open $best]
+    dict unset open $best
+    while {[llength $list]} {
+      set k [lindex [nearest_unit $here $list] 0]
+      set unit [lindex $list $k]
+      set list [lreplace $list $k $k]
+      lappend new {*}[lindex $unit 1]
+      set here [place_of [lindex $unit 1 end]]
+    }
   }
   if {[llength $new] != [llength $order]} { restitch_error "chain $index lost flops in the sort" }
 

@@ -251,3 +251,14 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 17,952
      - ``place_n.rst``
+   * - N2
+     - N1 through the tree with the scan chains stitched by clock leaf (commit f830d57) and hold repair
+     - global route, stopped
+     - -247 after the tree, -368 after global route
+     - -175 after the tree, -293 after global route
+     - +12 ps at SS, +3 ps at FF after the tree (11,940 hold buffers); -72 ps at SS, -89 ps at FF
+       after global route
+     - 6,510
+     - not run
+     - 19,326
+     - ``route_n.rst``

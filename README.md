@@ -18,6 +18,10 @@ was left out of this pass, so setup, hold and slew miss by wide margins.
 Every failure stands in `signoff/pending` with its figure and cause. Run B4 takes the RTL of commit
 d6b7a45 and the current flow through the clock tree, hold repair and global route (`runs/route_b4.rst`), where setup
 (-577 ps), overflow (1,848) and clock slew are worse than B3's, so it was not routed further.
+Runs N2 and N3 take N1 through the tree with the scan chains stitched again by clock leaf
+(`runs/route_n.rst`): hold repair needs 12,000 buffers in place of B4's 19,854, and N2 reads setup
+-368 ps and hold -89 ps after global route, with 6,510 overflow; N3 shortens the new stitch's
+wiring and gives global route more iterations.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (`VERSIONS` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
