@@ -74,12 +74,13 @@ five congestion iterations global route ended with more overflow than B4.
 N3
 --
 
-Stitch by nearest leaf and nearest flop, and thirty global-route congestion iterations (the
-commit after f830d57). The tree stage ran 46 minutes: the stitch moved 16,583 scan inputs (leaf
+Stitch by nearest leaf and nearest flop, and thirty global-route congestion iterations (commit
+789ff96). The tree stage ran 46 minutes: the stitch moved 16,583 scan inputs (leaf
 changes 13,705 to 1,839), hold repair found 6,067 failing endpoints and inserted 12,648 buffers in
 30 minutes. After the tree, setup -248 ps (TNS -174 ns) and hold +12 ps at SS and +7 ps at FF; the
 tree itself is N2's (the stitch comes after it). The scan wiring measured 61.9 mm driver to pin
 (N2: 86.8 mm). 139,197 cells, 58,034 of them buffers, 19,377 um2.
 
-Global route with thirty congestion iterations was still running when this record was written;
-its figures are not in this record.
+Global route with thirty congestion iterations took about two to five minutes an iteration (the
+runs beside it varied) and had passed 14 of its 30 iterations 53 minutes after it started, when
+this record was written; its overflow and timing are not in this record.
