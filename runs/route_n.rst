@@ -81,6 +81,8 @@ changes 13,705 to 1,839), hold repair found 6,067 failing endpoints and inserted
 tree itself is N2's (the stitch comes after it). The scan wiring measured 61.9 mm driver to pin
 (N2: 86.8 mm). 139,197 cells, 58,034 of them buffers, 19,377 um2.
 
-Global route with thirty congestion iterations took about two to five minutes an iteration (the
-runs beside it varied) and had passed 14 of its 30 iterations 53 minutes after it started, when
-this record was written; its overflow and timing are not in this record.
+Global route with thirty congestion iterations slowed from about two minutes an iteration to
+about twelve, and was stopped in its 20th iteration, 99 minutes after the stage started, so N3
+has no overflow or timing after global route. Thirty iterations cost more time than a session
+can give them at this overflow: the next run needs less demand (the clock trunks over the pool
+row, the hold buffers) rather than more iterations.
