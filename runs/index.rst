@@ -262,3 +262,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 19,326
      - ``route_n.rst``
+   * - N3
+     - N2 with the chains stitched nearest leaf first and thirty global-route iterations (commit 789ff96)
+     - clock tree; global route stopped in its 20th iteration
+     - -248 after the tree
+     - -174 after the tree
+     - +12 ps at SS, +7 ps at FF after the tree (12,648 hold buffers)
+     - not reached
+     - not run
+     - 19,377
+     - ``route_n.rst``

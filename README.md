@@ -21,7 +21,8 @@ d6b7a45 and the current flow through the clock tree, hold repair and global rout
 Runs N2 and N3 take N1 through the tree with the scan chains stitched again by clock leaf
 (`runs/route_n.rst`): hold repair needs 12,000 buffers in place of B4's 19,854, and N2 reads setup
 -368 ps and hold -89 ps after global route, with 6,510 overflow; N3 shortens the new stitch's
-wiring and gives global route more iterations.
+wiring (61.9 mm against 86.8) and gave global route thirty iterations, which were stopped in the
+20th after 99 minutes.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (`VERSIONS` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
