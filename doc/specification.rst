@@ -274,9 +274,9 @@ stage  query
 =====  ====================================================================================
 0      accept; map the handle to its top entry (with the command bypass below); decode the
        position to a 256-bit one-hot unit register; load the pointer-map bank's address
-       register
-1      resolve (candidates, owner); pointer-map read; compare with the write queue for
-       forwarding
+       register; compare the position with the unit of every write-queue place
+1      resolve (candidates, owner); pointer-map read; forwarding select from the registered
+       compares
 2      select the owner's field from the pointer word (with write-back forwarding), or the
        reserved slot of an outside position; load the pool bank's address register
 3      pool read of the slot's bank (both macros)

@@ -130,6 +130,14 @@ port in every cycle gave identical values on the RTL before and after them for 4
 seven fixed runs, ``backpressure`` and ``resets`` with seeds 1 to 8, ``random`` with seeds 1 to
 24); the copy is not part of the repository, and the record of run N1 says how it was run.
 
+Run F4 is on the RTL with the walk's row select decoded from registers and the query's unit
+decode, bank claims and forwarding compare formed ahead of their late selects (the record of run W2),
+with the same command. The bench passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches,
+and mutants are caught 28 of 30 over all modules (2 others proved equivalent) and 18 of 20 in
+control logic (1 other proved equivalent). The four survivors are of the four kinds listed for F3
+(population count, ``gone_select``'s reset, the write-back tag index and the allocator's ready
+slot).
+
 Protocol models
 ---------------
 

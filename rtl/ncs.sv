@@ -79,7 +79,7 @@ module ncs #(
     // version table
     logic                              lookup_valid;
     logic [4:0]                        lookup_handle;
-    logic [7:0]                        lookup_unit;
+    logic [255:0]                      lookup_decode;
     logic                              resolve_open;
     logic                              resolve_found;
     logic [ENTRIES-1:0]                resolve_owner;
@@ -121,6 +121,7 @@ module ncs #(
     logic [QUEUE_DEPTH-1:0][255:0]       queue_data;
     logic [QW-1:0]                       queue_head;
     logic [QW:0]                         queue_count;
+    logic [QUEUE_DEPTH-1:0]              queue_push;
     logic                                write_idle;
 
     // allocator
@@ -132,8 +133,7 @@ module ncs #(
     logic [10:0] free_slots;
 
     // pointer map
-    logic               query_map_valid;
-    logic [1:0]         query_map_bank;
+    logic [3:0]         query_map_claim;
     logic [5:0]         query_map_address;
     logic [3:0][ENTRIES-1:0] query_map_owner;
     logic [9:0]         query_map_slot;
@@ -160,7 +160,7 @@ module ncs #(
     logic               walk_set;
     logic [EW-1:0]      walk_set_entry;
     logic [7:0]         walk_set_unit;
-    logic [3:0]         walk_open;
+    logic [3:0]         walk_free;
     logic               walk_return;
 
     // state pool
@@ -235,14 +235,13 @@ module ncs #(
         .internal_slot     (internal_slot),
         .lookup_valid      (lookup_valid),
         .lookup_handle     (lookup_handle),
-        .lookup_unit       (lookup_unit),
+        .lookup_decode     (lookup_decode),
         .resolve_open      (resolve_open),
         .resolve_found     (resolve_found),
         .resolve_owner     (resolve_owner),
         .resolve_visible   (resolve_visible),
         .entry_ancestor    (entry_ancestor),
-        .map_valid         (query_map_valid),
-        .map_bank          (query_map_bank),
+        .map_claim         (query_map_claim),
         .map_address       (query_map_address),
         .map_owner         (query_map_owner),
         .map_slot          (query_map_slot),
@@ -251,6 +250,8 @@ module ncs #(
         .queue_entry       (queue_entry),
         .queue_data        (queue_data),
         .queue_head        (queue_head),
+        .queue_push        (queue_push),
+        .queue_push_unit   (write_stage_unit),
         .above_current     (above_current),
         .above_valid       (above_valid),
         .left_valid        (left_valid),
@@ -274,7 +275,7 @@ module ncs #(
         .scan_en           (scan_en),
         .query_valid       (lookup_valid),
         .query_handle      (lookup_handle),
-        .query_unit        (lookup_unit),
+        .query_decode      (lookup_decode),
         .query_open        (resolve_open),
         .query_found       (resolve_found),
         .query_owner       (resolve_owner),
@@ -368,7 +369,8 @@ module ncs #(
         .walk_set_unit     (walk_set_unit),
         .walk_read_free    (walk_read_free),
         .walk_modify_free  (walk_modify_free),
-        .walk_open         (walk_open),
+        .walk_free         (walk_free),
+        .walk_claim        (query_map_claim),
         .walk_return       (walk_return),
         .internal_valid    (internal_valid),
         .internal_position (internal_position),
@@ -422,6 +424,7 @@ module ncs #(
         .queue_data        (queue_data),
         .queue_head        (queue_head),
         .queue_count       (queue_count),
+        .queue_push        (queue_push),
         .write_idle        (write_idle),
         .map_request       (write_map_request),
         .map_bank          (write_map_bank),
@@ -466,8 +469,7 @@ module ncs #(
         .clk                (clk),
         .rst_n              (core_rst_n),
         .scan_en            (scan_en),
-        .query_valid        (query_map_valid),
-        .query_bank         (query_map_bank),
+        .query_claims       (query_map_claim),
         .query_address      (query_map_address),
         .query_owner        (query_map_owner),
         .query_slot         (query_map_slot),
@@ -491,7 +493,7 @@ module ncs #(
         .walk_target        (walk_target),
         .walk_read_free     (walk_read_free),
         .walk_modify_free   (walk_modify_free),
-        .walk_open          (walk_open),
+        .walk_free          (walk_free),
         .walk_return        (walk_return),
         .free_valid         (free_valid),
         .free_slot          (free_slot)

@@ -70,7 +70,8 @@ module ncs_commit #(
     output logic [7:0]                        walk_set_unit,
     input  logic [3:0]                        walk_read_free,
     input  logic [3:0]                        walk_modify_free,
-    input  logic [3:0]                        walk_open,
+    input  logic [3:0]                        walk_free,
+    input  logic [3:0]                        walk_claim,
     input  logic                              walk_return,
 
     // advance
@@ -312,6 +313,8 @@ module ncs_commit #(
     logic [3:0]         step_modify;
     logic [3:0]         step_ready;
     logic [3:0]         step_load;
+    logic [3:0]         step_offer;
+    logic [3:0]         bank_issue;
     logic [1:0]         last_bank;
     logic [1:0]         request_bank;
     logic               step_issue;
@@ -331,14 +334,33 @@ module ncs_commit #(
     // the version table sees the queue head while idle, so that the pop loads its row
     assign walk_entry = walk_state == WALK_IDLE ? walk_queue_entry[walk_queue_head] : walk_entry_q;
 
+    // The row select chooses among three one-hot selects, each decoded from registers, so that
+    // the state steers only the choice and the decodes do not wait for it. In every state the
+    // select is the decode of the entry that the state names: the target in the target cycle, the
+    // queue head while idle and the walked entry otherwise. The choice is written as AND-OR terms,
+    // so that synthesis keeps the three decodes apart instead of sharing one behind a multiplexer.
+    logic [ENTRIES-1:0] head_select;
+    logic [ENTRIES-1:0] entry_select;
+    logic [ENTRIES-1:0] target_select;
+    logic               select_head;
+    logic               select_target;
+    logic               select_entry;
+
     always_comb begin
-        walk_select = '0;
-        if (walk_state == WALK_TARGET) begin
-            walk_select[walk_target_entry] = 1'b1;
-        end else begin
-            walk_select[walk_entry] = 1'b1;
-        end
+        head_select = '0;
+        entry_select = '0;
+        target_select = '0;
+        head_select[walk_queue_entry[walk_queue_head]] = 1'b1;
+        entry_select[walk_entry_q] = 1'b1;
+        target_select[walk_target_entry] = 1'b1;
     end
+
+    assign select_head = walk_state == WALK_IDLE;
+    assign select_target = walk_state == WALK_TARGET;
+    assign select_entry = !select_head && !select_target;
+    assign walk_select = ({ENTRIES{select_head}} & head_select)
+                         | ({ENTRIES{select_target}} & target_select)
+                         | ({ENTRIES{select_entry}} & entry_select);
 
     // A write that newly sets a bit of the walked entry sets it in the pending row one cycle after
     // its bitmap update, from registers, which keeps the bit test off the walk's rows. The write
@@ -443,7 +465,12 @@ module ncs_commit #(
         assign step_modify[b] = !walk_reverse || !step_has[b];
         assign step_ready[b] = step_valid[b] && !step_blocked[b]
                                && (walk_is_fold && step_modify[b] ? walk_modify_free[b] : walk_read_free[b]);
-        assign step_load[b] = walk_state == WALK_STEP && (!step_valid[b] || (step_issue && request_bank == BANK));
+
+        // The query's claim of the bank comes from the port late in the cycle, so it is the last
+        // gate of the bank's issue.
+        assign step_offer[b] = walk_request && request_bank == BANK && walk_free[b];
+        assign bank_issue[b] = step_offer[b] && !walk_claim[b];
+        assign step_load[b] = walk_state == WALK_STEP && (!step_valid[b] || bank_issue[b]);
     end
 
     assign pending_found = |bank_found;
@@ -469,7 +496,7 @@ module ncs_commit #(
         assign walk_step_has[b] = walk_is_fold && !walk_reverse && step_has[b];
     end
 
-    assign step_issue = walk_request && walk_open[request_bank];
+    assign step_issue = |bank_issue;
 
     // a reverse step that moves a field also gives the folded entry the unit's bit
     assign walk_set = step_issue && walk_reverse && step_modify[request_bank];
@@ -493,40 +520,56 @@ module ncs_commit #(
     assign walk_source = gone_select;
     assign walk_target = survivor_select;
 
+    logic [255:0] pending_kept;
+    logic [1:0]   unit_bank;
+    logic         unit_hit;
+    logic [255:0] clear_fixed;
+    logic [255:0] clear_offer;
+    logic [255:0] claim_row;
+
     always_comb begin
-        pending_next = pending;
+        pending_kept = pending;
         target_next = target_row;
         case (walk_state)
-            WALK_IDLE: pending_next = walk_row | write_set_row;
+            WALK_IDLE: pending_kept = walk_row | write_set_row;
             WALK_TARGET: begin
-                pending_next = pending | write_set_row;
+                pending_kept = pending | write_set_row;
                 target_next = walk_row;
             end
             WALK_COUNT: begin
-                pending_next = pending | write_set_row;
+                pending_kept = pending | write_set_row;
             end
             WALK_DECIDE: begin
                 if (target_count < pending_count) begin
-                    pending_next = target_row;
+                    pending_kept = target_row;
                     target_next = pending | write_set_row;
                 end else begin
-                    pending_next = pending | write_set_row;
+                    pending_kept = pending | write_set_row;
                 end
             end
             default: begin
                 if (walk_reverse) begin
                     target_next = target_row | write_set_row;
                 end else begin
-                    pending_next = pending | write_set_row;
-                end
-                for (int b = 0; b < 4; b++) begin
-                    if (step_load[b] && bank_found[b]) begin
-                        pending_next[bank_unit[b]] = 1'b0;
-                    end
+                    pending_kept = pending | write_set_row;
                 end
             end
         endcase
     end
+
+    // A loaded step clears its unit from the pending row. The clear of an issued step is split
+    // off, so that its bank's query claim is the last gate of every pending bit.
+    always_comb begin
+        for (int u = 0; u < 256; u++) begin
+            unit_bank = {u[4], u[0]};
+            unit_hit = bank_found[unit_bank] && bank_index[unit_bank] == {u[7:5], u[3:1]};
+            clear_fixed[u] = unit_hit && walk_state == WALK_STEP && !step_valid[unit_bank];
+            clear_offer[u] = unit_hit && step_offer[unit_bank];
+            claim_row[u] = walk_claim[unit_bank];
+        end
+    end
+
+    assign pending_next = pending_kept & ~clear_fixed & ~(clear_offer & ~claim_row);
 
     ncs_gated_register #(
         .WIDTH (256),

@@ -16,8 +16,7 @@ module ncs_pointer_map #(
     input  logic               scan_en,
 
     // query
-    input  logic               query_valid,
-    input  logic [1:0]         query_bank,
+    input  logic [3:0]         query_claims,
     input  logic [5:0]         query_address,
     input  logic [3:0][ENTRIES-1:0] query_owner,
     output logic [9:0]         query_slot,
@@ -45,7 +44,7 @@ module ncs_pointer_map #(
     input  logic [ENTRIES-1:0] walk_target,
     output logic [3:0]         walk_read_free,
     output logic [3:0]         walk_modify_free,
-    output logic [3:0]         walk_open,
+    output logic [3:0]         walk_free,
     output logic               walk_return,
     output logic               free_valid,
     output logic [9:0]         free_slot
@@ -76,10 +75,8 @@ module ncs_pointer_map #(
 
 `ifndef SYNTHESIS
     // the owner of a query's read reaches only the bank that the query reads
-    logic       query_valid_1;
-    logic       query_valid_2;
-    logic [1:0] query_bank_1;
-    logic [1:0] query_bank_2;
+    logic [3:0] query_claim_1;
+    logic [3:0] query_claim_2;
 
     // The checks start after the first reset (ncs_reset_seen)
     bit reset_seen;
@@ -87,16 +84,14 @@ module ncs_pointer_map #(
     ncs_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
 
     always_ff @(posedge clk) begin
-        query_valid_1 <= rst_n && query_valid;
-        query_valid_2 <= rst_n && query_valid_1;
-        query_bank_1 <= query_bank;
-        query_bank_2 <= query_bank_1;
+        query_claim_1 <= {4{rst_n}} & query_claims;
+        query_claim_2 <= {4{rst_n}} & query_claim_1;
     end
 
     for (genvar b = 0; b < 4; b++) begin : gen_owner_check
         always_ff @(posedge clk) begin
-            if (reset_seen && rst_n && query_valid_2) begin
-                assert (2'(b) == query_bank_2 || query_owner[b] == '0);
+            if (reset_seen && rst_n && query_claim_2 != '0) begin
+                assert (query_claim_2[b] || query_owner[b] == '0);
             end
         end
     end
@@ -147,6 +142,7 @@ module ncs_pointer_map #(
         logic [5:0]         tag_address_2;
 
         logic query_claim;
+        logic walk_open;
         logic modify_return;
         logic writeback_request;
         logic writeback_issue;
@@ -171,7 +167,7 @@ module ncs_pointer_map #(
         logic       first_waiting;
         logic [5:0] issue_address;
 
-        assign query_claim = query_valid && query_bank == 2'(b);
+        assign query_claim = query_claims[b];
         assign rmw_1 = tag_valid_1 && (tag_kind_1 == KIND_WRITE_NEW || tag_kind_1 == KIND_FOLD);
         assign rmw_2 = tag_valid_2 && (tag_kind_2 == KIND_WRITE_NEW || tag_kind_2 == KIND_FOLD);
         assign modify_return = rmw_2;
@@ -195,7 +191,8 @@ module ncs_pointer_map #(
 
         // Candidates come from registered state. The query's claim, decided from the port in the
         // same cycle, is the last gate. The bank tests the walk's step of its own bank whether or
-        // not the walk offers it, and the walk takes the answer of the bank that it offers.
+        // not the walk offers it, and the walk takes the answer of the bank that it offers and
+        // applies that bank's claim itself.
         assign walk_address = {walk_step_unit[b][7:5], walk_step_unit[b][3:1]};
         assign walk_fold = walk_step_fold[b];
         assign write_allowed = !locked(write_address) && (!write_new || occupancy < 2'd2);
@@ -203,10 +200,11 @@ module ncs_pointer_map #(
         assign write_here = write_request && write_bank == 2'(b);
         assign walk_here = walk_request && walk_bank == 2'(b);
         assign write_candidate = !writeback_request && write_here && write_allowed;
-        assign walk_open[b] = !writeback_request && !write_candidate && walk_allowed && !query_claim;
+        assign walk_free[b] = !writeback_request && !write_candidate && walk_allowed;
+        assign walk_open = walk_free[b] && !query_claim;
         assign walk_candidate = !writeback_request && !write_candidate && walk_here && walk_allowed;
         assign grant_write = write_candidate && !query_claim;
-        assign grant_walk = walk_here && walk_open[b];
+        assign grant_walk = walk_here && walk_open;
         assign maintenance_address = writeback_request ? issue_address : write_candidate ? write_address : walk_address;
 
 `ifndef SYNTHESIS

@@ -36,7 +36,7 @@ module ncs_query #(
     // version table
     output logic                                lookup_valid,
     output logic [4:0]                          lookup_handle,
-    output logic [7:0]                          lookup_unit,
+    output logic [255:0]                        lookup_decode,
     input  logic                                resolve_open,
     input  logic                                resolve_found,
     input  logic [ENTRIES-1:0]                  resolve_owner,
@@ -44,8 +44,7 @@ module ncs_query #(
     input  logic [ENTRIES-1:0][ENTRIES-1:0]     entry_ancestor,
 
     // pointer map
-    output logic                                map_valid,
-    output logic [1:0]                          map_bank,
+    output logic [3:0]                          map_claim,
     output logic [5:0]                          map_address,
     output logic [3:0][ENTRIES-1:0]             map_owner,
     input  logic [9:0]                          map_slot,
@@ -56,6 +55,8 @@ module ncs_query #(
     input  logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] queue_entry,
     input  logic [QUEUE_DEPTH-1:0][255:0]       queue_data,
     input  logic [QW-1:0]                       queue_head,
+    input  logic [QUEUE_DEPTH-1:0]              queue_push,
+    input  logic [7:0]                          queue_push_unit,
 
     // outside positions
     input  logic                                above_current,
@@ -98,17 +99,58 @@ module ncs_query #(
 
     assign lookup_valid = stage0_valid;
     assign lookup_handle = accept ? qry_ver : 5'd0;
-    assign lookup_unit = stage0_position[7:0];
 
-    assign map_valid = stage0_valid && !stage0_position[8];
-    assign map_bank = {stage0_position[4], stage0_position[0]};
+    // The one-hot unit and the pointer-map bank claims are formed for the port's position and the
+    // advance's position apart, and accept picks one of them in the last gate, because qry_valid
+    // arrives late and the unit register and the bank arbitration fan out widely.
+    logic [255:0] port_decode;
+    logic [255:0] internal_decode;
+    logic [3:0]   port_claim;
+    logic [3:0]   internal_claim;
+
+    always_comb begin
+        port_decode = '0;
+        internal_decode = '0;
+        port_decode[qry_pos[7:0]] = 1'b1;
+        internal_decode[internal_position[7:0]] = 1'b1;
+        for (int b = 0; b < 4; b++) begin
+            port_claim[b] = !qry_pos[8] && {qry_pos[4], qry_pos[0]} == 2'(b);
+            internal_claim[b] = internal_valid && !internal_position[8]
+                                && {internal_position[4], internal_position[0]} == 2'(b);
+        end
+    end
+
+    assign lookup_decode = ({256{accept}} & port_decode) | ({256{!accept}} & internal_decode);
+    assign map_claim = ({4{accept}} & port_claim) | ({4{!accept}} & internal_claim);
     assign map_address = {stage0_position[7:5], stage0_position[3:1]};
+
+    // Forwarding compares a cycle early. Stage 0 compares both of its positions with the unit of
+    // every place and with the unit that the queue takes in this cycle, and accept picks the
+    // result last. Stage 1 then only picks the registered result of each place, which keeps the
+    // position register and the compare off the forwarding select.
+    logic [QUEUE_DEPTH-1:0] port_equal;
+    logic [QUEUE_DEPTH-1:0] internal_equal;
+    logic                   port_push_equal;
+    logic                   internal_push_equal;
+
+    always_comb begin
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
+            port_equal[k] = qry_pos[7:0] == queue_unit[k];
+            internal_equal[k] = internal_position[7:0] == queue_unit[k];
+        end
+        port_push_equal = qry_pos[7:0] == queue_push_unit;
+        internal_push_equal = internal_position[7:0] == queue_push_unit;
+    end
 
     // stage 1
     logic       valid_1;
     logic       internal_1;
     logic [9:0] target_1;
     logic [8:0] position_1;
+    logic [QUEUE_DEPTH-1:0] place_equal_1;
+    logic                   push_equal_1;
+    logic [QUEUE_DEPTH-1:0] pushed_1;
+    logic [QUEUE_DEPTH-1:0] unit_equal_1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -120,6 +162,9 @@ module ncs_query #(
         end
         position_1 <= stage0_position;
         target_1 <= internal_slot;
+        place_equal_1 <= ({QUEUE_DEPTH{accept}} & port_equal) | ({QUEUE_DEPTH{!accept}} & internal_equal);
+        push_equal_1 <= (accept && port_push_equal) || (!accept && internal_push_equal);
+        pushed_1 <= queue_push;
     end
 
     logic       inside_1;
@@ -156,6 +201,7 @@ module ncs_query #(
     // not wait for the resolve, and stage 2 decides from registered bits whether that write's
     // entry is the owner.
     logic [QUEUE_DEPTH-1:0]              queue_match;
+    logic                                forward_found;
     logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] place_ancestor;
     logic [QUEUE_DEPTH-1:0]              place_covered;
     logic [QUEUE_DEPTH-1:0]              nearest;
@@ -174,10 +220,13 @@ module ncs_query #(
         end
     end
 
+    // a place pushed in the last cycle holds the pushed unit
+    assign unit_equal_1 = (pushed_1 & {QUEUE_DEPTH{push_equal_1}}) | (~pushed_1 & place_equal_1);
+
     always_comb begin
         for (int k = 0; k < QUEUE_DEPTH; k++) begin
             place_entry = queue_entry[k];
-            queue_match[k] = queue_valid[k] && queue_unit[k] == position_1[7:0] && |(place_entry & resolve_visible);
+            queue_match[k] = queue_valid[k] && unit_equal_1[k] && |(place_entry & resolve_visible);
             owner_match[k] = |(place_entry & resolve_owner);
             place_ancestor[k] = '0;
             for (int e = 0; e < ENTRIES; e++) begin
@@ -209,6 +258,10 @@ module ncs_query #(
             forward_data_1 = forward_data_1 | (queue_data[k] & {256{chosen[k]}});
         end
     end
+
+    // The youngest nearest place is always chosen, so some place is chosen exactly when some place
+    // is nearest, and the register's gate need not wait for the age pick.
+    assign forward_found = |nearest;
 
     // stage 2
     logic               valid_2;
@@ -257,7 +310,7 @@ module ncs_query #(
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (valid_1 && |chosen),
+        .enable  (valid_1 && forward_found),
         .d       (forward_data_1),
         .q       (forward_data_2)
     );

@@ -17,7 +17,7 @@ module ncs_version_table #(
     // query stage 0 and the resolve in stage 1
     input  logic                              query_valid,
     input  logic [4:0]                        query_handle,
-    input  logic [7:0]                        query_unit,
+    input  logic [255:0]                      query_decode,
     output logic                              query_open,
     output logic                              query_found,
     output logic [ENTRIES-1:0]                query_owner,
@@ -165,13 +165,6 @@ module ncs_version_table #(
     end
 
     // one-hot unit register, one copy per group of rows, held inverted for the flop's output
-    logic [255:0] unit_decode;
-
-    always_comb begin
-        unit_decode = '0;
-        unit_decode[query_unit] = 1'b1;
-    end
-
     logic unit_gated_clk;
 
     ncs_clock_gate u_unit_gate (
@@ -183,7 +176,7 @@ module ncs_version_table #(
 
     always_ff @(posedge unit_gated_clk) begin
         for (int c = 0; c < UNIT_COPIES; c++) begin
-            resolve_unit_inverted[c] <= ~unit_decode;
+            resolve_unit_inverted[c] <= ~query_decode;
         end
     end
 

@@ -47,6 +47,7 @@ module ncs_write #(
     output logic [QUEUE_DEPTH-1:0][255:0]       queue_data,
     output logic [QW-1:0]                       queue_head,
     output logic [QW:0]                         queue_count,
+    output logic [QUEUE_DEPTH-1:0]              queue_push,
     output logic                                write_idle,
 
     // pointer map
@@ -236,6 +237,11 @@ module ncs_write #(
     assign queue_entry = place_entry;
     assign queue_head = head;
     assign queue_count = count;
+
+    // the place that takes stage_unit at the end of this cycle
+    for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_push
+        assign queue_push[k] = push && tail == QW'(k);
+    end
     assign write_idle = !input_valid && count == '0;
 
     // the four-slot margin at the port leaves a ready slot for every new unit
