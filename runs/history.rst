@@ -49,7 +49,10 @@ it. E5 runs the current RTL with that router setting and without design repair a
 86 ps by the routed trunks. Setup repair on the global route's parasitics made no headway in E2
 or E5, so the stage now repairs hold only. V1 to V8 (``runs/route_v.rst``) found that the 0.10
 reserve on M6 cost a whole track of 8.9 a gcell; with every track E6 leaves 363 overflow and
--228 ps at global route.
+-228 ps at global route. The detailed route from there (E7) ends with 9,077 violations, most of them
+over the third pool pair, against E1's 632, so the extra track does not help the router where the
+demand is. W2 (``runs/route_w.rst``) restructures three late selects in the RTL, with the same
+port values in every cycle, and leaves 2,123 failing endpoints at global route against E6's 5,332.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
@@ -62,4 +65,7 @@ placement. The outline that the 52% starting utilisation gave is a die of 353.16
 core of 348.84 x 172.26 um (from 2.16, 2.16 to 351.00, 174.42 um). Later RTL changes need a reason
 from a report, a review or a failing test. Commit 5f880b8 is one, for the gate-level failure of S3
 and S4: the core ignores the register port while ``reg_rst_n`` is low, which changes no port's
-behaviour after the resets that the specification requires (88,048 synthesised cells).
+behaviour after the resets that the specification requires (88,048 synthesised cells). Commit
+0ea9270 is another, for the three largest groups of failing endpoints at E6's global route: the
+walk's row select, the query's unit decode and bank claims, and the forwarding compare are formed
+ahead of their late selects, with the same port values in every cycle (88,633 synthesised cells).

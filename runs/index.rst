@@ -538,3 +538,33 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - not measured
      - ``route_e5.rst``
+   * - E7
+     - E6's global route finished, then the flow's detailed route
+     - detailed route, seven passes
+     - as E6
+     - as E6
+     - +4.55 ps at SS after hold repair at global route
+     - 363 at global route; 9,077 router violations after seven passes (E1: 632)
+     - not run
+     - not measured
+     - ``route_e5.rst``
+   * - W1
+     - commit 4f7b416 with the walk's row select decoded from registers
+     - stopped in the tree stage
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``route_w.rst``
+   * - W2
+     - commit 0ea9270 (row select, query decodes and claims, forwarding compare in stage 0)
+     - global route, hold repair
+     - -51.1 placed, -107.8 after the tree, -177.7 at global route before repair
+     - -88.6 at global route (2,123 endpoints)
+     - -62.9 ps after the tree, +10.0 ps after hold repair at global route
+     - 667 (layer M6 345, layer M4 206)
+     - not run
+     - not measured
+     - ``route_w.rst``

@@ -1,5 +1,5 @@
-Runs E5 and E6: the current RTL with the pool channels open, to global route
-=============================================================================
+Runs E5 to E7: the RTL of commit 4f7b416 with the pool channels open, to detailed route
+========================================================================================
 
 E5 takes the RTL of commit 5f880b8 (netlist identical to commit cf98c6d's) through the flow of
 commit 9a66e86 with eight threads: the pool channels are open during global placement again
@@ -139,3 +139,37 @@ after the route started from 907 endpoints (-20.3 ps at SS). After 910 iteration
 it had no failing endpoint left (+4.6 ps) and was still working
 toward its 10 ps margin when the session ended, so E6 leaves no ``5_1_grt.odb``, only the database
 before repair.
+
+E7: E6 finished, and detailed route with every M6 track
+-------------------------------------------------------
+
+E7 reran E6's global-route stage in the same folder with eight threads, since E6 had left no
+repaired database. Pin access, the route (363 overflow) and the setup figures repeat E6's. Hold
+repair took 1,657 s and ended at +4.55 ps at SS with no failing endpoint, short of its 10 ps
+margin (RSZ-0064). Global route is still not free of overflow, so this detailed route breaks the
+rule that it starts only from a clean global route. It was run to answer the question that V8 left
+open, whether the router can use every M6 track, because global route to zero overflow has missed
+in three attempts (D3, V7, E6).
+
+The flow's detailed route (seven passes, eight threads) took 3 h 17 min and 24.6 GB, and ended
+with 9,077 violations, against 632 for E1 with the 0.10 reserve on M6 and 1,517 overflow::
+
+    pass            0       1       2       3       4       5      6
+    E1         77,705  27,065  26,258   4,368   1,877     911    632
+    E7         89,406  44,119  44,161  18,357  12,607  10,347  9,077
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    361      0    271      0     30      0      9      0
+    EOL                  0    286      0    269      0    249      0     64      0     21      0      2
+    Metal Spacing        7    202      0    399      0    171      0     50      0     61      0      2
+    Short                0   1049     74    624     15    552     10    123      2    197      1      3
+    eolKeepOut           0   1170      0    930      0   1386      0    336      0     95      0      9
+
+The violations are not spread over the die: 6,660 of them lie between x 180 and 220 um and 1,858
+between x 140 and 160 um (5,714 inside the third pool pair's box, x 180 to 250 um, y 30 to 160 um,
+from ``5_route_drc.rpt``). They are where E6's global route left its overflow, and most are on M2
+to M4 under the M6 demand there, so the extra M6 track takes the global route's overflow down but
+leaves the router a region that it cannot finish. Timing, DRC, LVS and sign-off were not run on E7,
+since its routing cannot be signed off. What V8's record concluded holds for the detailed route as
+well: the demand over the third pair has to come down (fewer wires across the mode macro) before
+the router can close it, whatever the M6 setting.
