@@ -99,6 +99,9 @@ there).
    * - hold repair at global route: start (ps, endpoints), end (ps), time
      - -20.3, 907; +4.55 (E7); 1,657 s
      - -52.8, 1,453; +10.0; 2,418 s
+   * - setup after that hold repair: WNS (ps), TNS (ns), failing endpoints
+     - not read
+     - -179.2, -92.0, 2,147
 
 At global route the three groups are gone or nearly so (``walk_state`` 0, ``qry_valid`` 74,
 ``above_index`` 0, ``place_copy`` 27). What fails now starts elsewhere::
