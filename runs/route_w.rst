@@ -123,6 +123,10 @@ Not judged here
 The placement and the tree came out differently with the new netlist. Setup after placement is
 38 ps worse, and hold after the tree is -62.9 ps where E5 met it. Hold before repair started at
 -216 ps on scan inputs of the pointer map's write-back register, and the repair at global route
-took it to its 10 ps margin. The global route has 667 overflow
+took it to its 10 ps margin. The worst hold path left after the tree (-62.9 ps) launches at 314 ps
+from ``u_state_pool.gen_bank[0].read_return``, one of four flops that hang straight on buffers of
+the register tree's H-tree. The balance in ``flow/cts_balance.tcl`` takes a leaf group only where a
+buffer drives flops and no buffers, so these four join no group, while their scan neighbours
+are delayed to the balance target (563 ps in W2, about 510 ps in E5) and capture at 562 ps. The global route has 667 overflow
 against 363. How much of this follows the RTL and how much the placement's variance was not
 traced. No detailed route was run on W2.
