@@ -138,6 +138,19 @@ control logic (1 other proved equivalent). The four survivors are of the four ki
 (population count, ``gone_select``'s reset, the write-back tag index and the allocator's ready
 slot).
 
+Run F5 is on the RTL with the version table's merge row, the registered mark compare and the fold
+end's remap applied last (the record of runs W3 to W5), with the same command at one thread. The
+bench passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches, and mutants are caught 27
+of 30 over all modules (2 others proved equivalent) and 18 of 20 in control logic (1 other proved
+equivalent). Four survivors are of the kinds above. The fifth is new:
+
+- ``ncs_version_table``, the term that moves an opened entry's parent to the survivor when the
+  parent handle's top is the gone entry (``opened && open_moves``), stuck at 0. Without it the
+  opened entry's parent is the gone entry, and the fold's end then moves that reference to the
+  survivor anyway, since an entry being opened is free and never the fold's survivor. So no port
+  can show the mutant in a reachable state, but the command did not prove it equivalent. No test
+  was added for it, because we found no input sequence that could catch it.
+
 Protocol models
 ---------------
 

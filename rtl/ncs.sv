@@ -105,6 +105,7 @@ module ncs #(
     logic [VERSIONS-1:0]               handle_only_child;
     logic [EW-1:0]                     command_base;
     logic [ENTRIES-1:0]                walk_select;
+    logic [ENTRIES-1:0]                merge_select;
     logic [255:0]                      walk_row;
     logic [EW-1:0]                     walk_entry;
     logic [EW-1:0]                     walk_parent;
@@ -285,6 +286,8 @@ module ncs #(
         .write_handle      (write_stage_handle),
         .write_decode      (write_stage_decode),
         .write_unit        (write_stage_unit),
+        .accept            (event_write),
+        .accept_unit       (wr_pos[7:0]),
         .write_open        (write_open),
         .write_known       (write_known),
         .write_new         (write_new),
@@ -301,6 +304,7 @@ module ncs #(
         .handle_only_child (handle_only_child),
         .command_base      (command_base),
         .walk_select       (walk_select),
+        .merge_select      (merge_select),
         .walk_row          (walk_row),
         .walk_entry        (walk_entry),
         .walk_parent       (walk_parent),
@@ -339,6 +343,7 @@ module ncs #(
         .command_parent    (command_parent),
         .command_entry     (command_entry),
         .walk_select       (walk_select),
+        .merge_select      (merge_select),
         .walk_row          (walk_row),
         .walk_entry        (walk_entry),
         .walk_parent       (walk_parent),

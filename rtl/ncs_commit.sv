@@ -36,6 +36,7 @@ module ncs_commit #(
     output logic [4:0]                        command_parent,
     output logic [EW-1:0]                     command_entry,
     output logic [ENTRIES-1:0]                walk_select,
+    output logic [ENTRIES-1:0]                merge_select,
     input  logic [255:0]                      walk_row,
     output logic [EW-1:0]                     walk_entry,
     input  logic [EW-1:0]                     walk_parent,
@@ -361,6 +362,9 @@ module ncs_commit #(
     assign walk_select = ({ENTRIES{select_head}} & head_select)
                          | ({ENTRIES{select_target}} & target_select)
                          | ({ENTRIES{select_entry}} & entry_select);
+
+    // a fold ends in the step state, where the walk's select is the walked entry's
+    assign merge_select = entry_select;
 
     // A write that newly sets a bit of the walked entry sets it in the pending row one cycle after
     // its bitmap update, from registers, which keeps the bit test off the walk's rows. The write

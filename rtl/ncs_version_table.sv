@@ -29,6 +29,8 @@ module ncs_version_table #(
     input  logic [4:0]                        write_handle,
     input  logic [255:0]                      write_decode,
     input  logic [7:0]                        write_unit,
+    input  logic                              accept,
+    input  logic [7:0]                        accept_unit,
     output logic                              write_open,
     output logic                              write_known,
     output logic                              write_new,
@@ -49,6 +51,7 @@ module ncs_version_table #(
 
     // walks
     input  logic [ENTRIES-1:0]                walk_select,
+    input  logic [ENTRIES-1:0]                merge_select,
     output logic [255:0]                      walk_row,
     input  logic [EW-1:0]                     walk_entry,
     output logic [EW-1:0]                     walk_parent,
@@ -92,67 +95,96 @@ module ncs_version_table #(
     logic                              resolve_open;
     (* keep *) logic [UNIT_COPIES-1:0][255:0] resolve_unit_inverted;
 
-    // fold end remap of handle tops
-    logic [VERSIONS-1:0][EW-1:0]       top_remap;
+    // Fold end remap of handle tops. The fold's end comes late in the cycle, from the write
+    // queue, so every select by a handle is made on the tops as they stand, and carries a flag
+    // that the top is the gone entry. The end then moves a flagged top to the survivor in the last
+    // gate, written as AND-OR so that synthesis keeps the selects ahead of it.
+    logic [VERSIONS-1:0]               top_gone;
     logic [HW-1:0]                     commit_parent;
-    logic [EW-1:0]                     commit_top;
+    logic [EW-1:0]                     commit_kept;
+    logic                              commit_gone;
 
     always_comb begin
         for (int h = 0; h < VERSIONS; h++) begin
-            top_remap[h] = (fold_end && top[h] == end_entry) ? end_target : top[h];
+            top_gone[h] = top[h] == end_entry;
         end
     end
 
     always_comb begin
         commit_parent = '0;
-        commit_top = '0;
+        commit_kept = '0;
+        commit_gone = 1'b0;
         command_base = '0;
         for (int h = 0; h < VERSIONS; h++) begin
             if (command_handle == 5'(h)) begin
                 commit_parent = parent_handle[h];
-                commit_top = top_remap[h];
+                commit_kept = top[h];
+                commit_gone = top_gone[h];
                 command_base = base[h];
             end
         end
     end
 
     // handle map after this cycle's command, which is also the stage 0 bypass
+    logic [VERSIONS-1:0][EW-1:0]       top_kept;
+    logic [VERSIONS-1:0]               top_moves;
+
     always_comb begin
         for (int h = 0; h < VERSIONS; h++) begin
             open_next[h] = open[h];
-            top_next[h] = top_remap[h];
+            top_kept[h] = top[h];
+            top_moves[h] = top_gone[h];
             if (command_open && command_handle == 5'(h)) begin
                 open_next[h] = 1'b1;
-                top_next[h] = command_entry;
+                top_kept[h] = command_entry;
+                top_moves[h] = 1'b0;
             end
             if ((command_commit || command_abort) && command_handle == 5'(h)) begin
                 open_next[h] = 1'b0;
             end
             if (command_commit && commit_parent == HW'(h)) begin
-                top_next[h] = commit_top;
+                top_kept[h] = commit_kept;
+                top_moves[h] = commit_gone;
             end
         end
+    end
+
+    for (genvar h = 0; h < VERSIONS; h++) begin : gen_top_next
+        logic move;
+
+        assign move = fold_end && top_moves[h];
+        assign top_next[h] = ({EW{move}} & end_target) | ({EW{!move}} & top_kept[h]);
     end
 
     // Stage 0 lookup. An open that waits for an entry shows its parent's view meanwhile.
     logic          lookup_open;
+    logic [EW-1:0] lookup_kept;
+    logic          lookup_moves;
+    logic          lookup_move;
     logic [EW-1:0] lookup_top;
-    logic [EW-1:0] wait_top;
+    logic [EW-1:0] open_kept;
+    logic          open_moves;
 
     always_comb begin
         lookup_open = 1'b0;
-        lookup_top = '0;
+        lookup_kept = '0;
+        lookup_moves = 1'b0;
         for (int h = 0; h < VERSIONS; h++) begin
             if (query_handle == 5'(h)) begin
                 lookup_open = open_next[h];
-                lookup_top = top_next[h];
+                lookup_kept = top_kept[h];
+                lookup_moves = top_moves[h];
             end
         end
         if (command_open_wait && query_handle == command_handle) begin
             lookup_open = 1'b1;
-            lookup_top = wait_top;
+            lookup_kept = open_kept;
+            lookup_moves = open_moves;
         end
     end
+
+    assign lookup_move = fold_end && lookup_moves;
+    assign lookup_top = ({EW{lookup_move}} & end_target) | ({EW{!lookup_move}} & lookup_kept);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -238,13 +270,27 @@ module ncs_version_table #(
         mark_decode[mark_unit] = 1'b1;
     end
 
-    // the late mark names the unit of the write in stage 1: a compare of the two binary units,
-    // which are registers, in place of a 256-bit test across the one-hot unit. The one-hot unit
-    // and the binary unit are loaded together at acceptance, so the two agree whenever a write
-    // is in stage 1.
+    // The late mark names the unit of the write in stage 1: a compare of the two binary units in
+    // place of a 256-bit test across the one-hot unit. The one-hot unit and the binary unit are
+    // loaded together at acceptance, so the two agree whenever a write is in stage 1.
+    // The compare is made a cycle early, against the unit that stage 1 holds after the clock
+    // edge, so that the take and the allocator's free maps start from the flop of the result and
+    // not from an 8-bit compare. It has an AND-OR term for each source of that unit, which keeps
+    // synthesis from sharing one compare behind the acceptance.
     logic mark_hit;
+    logic accept_hit;
+    logic held_hit;
 
-    assign mark_hit = mark_valid && mark_unit == write_unit;
+    assign accept_hit = walk_set_unit == accept_unit;
+    assign held_hit = walk_set_unit == write_unit;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mark_hit <= 1'b0;
+        end else begin
+            mark_hit <= walk_set && ((accept && accept_hit) || (!accept && held_hit));
+        end
+    end
 
     // Write stage 1: map the handle and test the unit's bit. The unit comes as the one-hot
     // register loaded at acceptance, and the row update below does not wait for the test,
@@ -324,9 +370,21 @@ module ncs_version_table #(
 
     // Bits that rows take this cycle. A merge never meets a write in stage 1, so the merged row and
     // the written unit share one vector, and each row bit needs a single AND-OR.
+    // The merged row has a select of its own, the walked entry's, which is the walk's select
+    // whenever a fold ends. That keeps the idle and target selects off the 3,328 row bits.
+    logic [255:0] merge_row;
     logic [255:0] row_load;
 
-    assign row_load = fold_end ? walk_row : write_decode;
+    always_comb begin
+        merge_row = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (merge_select[e]) begin
+                merge_row = merge_row | valid_row[e];
+            end
+        end
+    end
+
+    assign row_load = fold_end ? merge_row : write_decode;
 
 
     always_ff @(posedge clk) begin
@@ -361,30 +419,63 @@ module ncs_version_table #(
         );
     end
 
-    // entries and handles after commands and walk ends
-    logic [EW-1:0]      open_top;
+    // Entries and handles after commands and walk ends. The new entry's parent and ancestor row
+    // are read by the parent handle's top as it stands, and also from the survivor for the case
+    // that a fold moves that top, and the fold's end picks one.
+    logic               open_move;
+    logic [ENTRIES-1:0] open_ancestor_kept;
+    logic [ENTRIES-1:0] survivor_ancestor;
     logic [ENTRIES-1:0] open_ancestor;
 
-    assign wait_top = open_top;
-
     always_comb begin
-        open_top = '0;
+        open_kept = '0;
+        open_moves = 1'b0;
         for (int h = 0; h < VERSIONS; h++) begin
             if (command_parent == 5'(h)) begin
-                open_top = top_remap[h];
+                open_kept = top[h];
+                open_moves = top_gone[h];
             end
         end
-        open_ancestor = '0;
+        open_ancestor_kept = '0;
+        survivor_ancestor = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-            if (open_top == EW'(e)) begin
-                open_ancestor = ancestor[e];
+            if (open_kept == EW'(e)) begin
+                open_ancestor_kept = ancestor[e];
+            end
+            if (end_target == EW'(e)) begin
+                survivor_ancestor = ancestor[e];
             end
         end
     end
 
+    assign open_move = fold_end && open_moves;
+    assign open_ancestor = ({ENTRIES{open_move}} & survivor_ancestor) | ({ENTRIES{!open_move}} & open_ancestor_kept);
+
+    // Parents, formed for a cycle without a fold's end and for one with it. At a fold's end,
+    // references to the gone entry move to the survivor, except the survivor's own parent, which
+    // becomes the gone entry's parent.
+    for (genvar e = 0; e < ENTRIES; e++) begin : gen_parent_next
+        logic          opened;
+        logic [EW-1:0] kept;
+        logic [EW-1:0] moved;
+        logic [EW-1:0] folded;
+
+        assign opened = command_open && command_entry == EW'(e);
+        assign kept = opened ? open_kept : parent[e];
+        assign moved = (opened && open_moves) ? end_target : kept;
+
+        always_comb begin
+            folded = moved;
+            if (moved == end_entry) begin
+                folded = (end_target == EW'(e)) ? gone_parent : end_target;
+            end
+        end
+
+        assign parent_next[e] = ({EW{fold_end}} & folded) | ({EW{!fold_end}} & kept);
+    end
+
     always_comb begin
         ancestor_next = ancestor;
-        parent_next = parent;
         base_next = base;
         parent_handle_next = parent_handle;
         child_next = child;
@@ -394,7 +485,6 @@ module ncs_version_table #(
             for (int e = 0; e < ENTRIES; e++) begin
                 if (command_entry == EW'(e)) begin
                     ancestor_next[e] = open_ancestor | (ENTRIES'(1) << e);
-                    parent_next[e] = open_top;
                 end
             end
             for (int h = 0; h < VERSIONS; h++) begin
@@ -419,14 +509,8 @@ module ncs_version_table #(
             end
         end
 
-        // Fold end: references to the gone entry move to the survivor, except the survivor's
-        // own parent, which becomes the gone entry's parent.
+        // fold end
         if (fold_end) begin
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (parent_next[e] == end_entry) begin
-                    parent_next[e] = (end_target == EW'(e)) ? gone_parent : end_target;
-                end
-            end
             for (int h = 0; h < VERSIONS; h++) begin
                 if (base_next[h] == end_entry) begin
                     base_next[h] = end_target;
