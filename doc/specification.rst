@@ -527,6 +527,18 @@ the enable's driver feeds the enables of a gate and its copies, so that the enab
 load. After the tree the flow repairs setup, bounded in iterations, and then hold at both corners,
 and it does the same again on the global route's parasitics.
 
+Once the tree is legal, every leaf buffer of the register tree and every clock gate on ``clk``
+is a group, and each group gets delay buffers at its input until its mean latency is near the
+latest group's (``flow/cts_balance.tcl``). Since the latest group sets the latency of all of
+them, two cases are mended first. A leaf buffer whose input arrives more than 50 ps after the
+median leaf input hangs on a distant tap through a chain of repair buffers, so it is fed again
+from the nearest tap of the last level, with a buffer every 60 um, and the chain is removed. In
+W2 four such leaves in the north strip above the third pool pair came in at 515 ps against a
+median of 363 ps and set the target at 563 ps, where the next group stood at 491 ps. Flops that
+hang directly on a trunk buffer, which also drives buffers, get a leaf buffer of their own and
+are balanced as one group, since otherwise they are clocked about 250 ps before their scan
+neighbours (W2's worst hold path after the tree).
+
 Clock gating and scan
 ---------------------
 

@@ -14,6 +14,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP = 29
+# Leaves whose input arrives over 50 ps after the median are fed from the nearest last-level tap,
+# with a buffer every 60 um, the spacing of the builder's own repair buffers on W2's tree
+export CTS_FEED_MARGIN = 50
+export CTS_FEED_SPAN = 60
 export NCS_SDC = $(NCS_ROOT)/constraints/ncs_func.sdc
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 50

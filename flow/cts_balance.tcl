@@ -52,10 +52,109 @@ foreach inst [$block getInsts] {
 utl::report "Clock balance: $removed delay buffers of the builder removed"
 estimate_parasitics -placement
 
+# Leaves far from their tap
+# The builder hangs some leaf clusters on a distant tap through a chain of repair buffers (W2:
+# four leaves in the north strip above the third pool pair, fed from a tap in the south-east at
+# 515 ps against a median of 363 ps), and the latest group sets the balance target for
+# every group. Such leaves are fed again from the nearest tap of the last level, through buffers
+# at most CTS_FEED_SPAN apart.
+set taps {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_\d+_\d+__f_clk_regs$} [$inst getName]]} { lappend taps $inst }
+  if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} { lappend leaves $inst }
+}
+set inputs [lsort -real [lmap leaf $leaves { get_property [get_pins [$leaf getName]/A] arrival_max_rise }]]
+set median [lindex $inputs [expr {[llength $inputs] / 2}]]
+set far {}
+foreach leaf $leaves {
+  if {[get_property [get_pins [$leaf getName]/A] arrival_max_rise] > $median + $::env(CTS_FEED_MARGIN)} {
+    dict lappend far [[$leaf findITerm A] getNet] $leaf
+  }
+}
+set span [expr {$::env(CTS_FEED_SPAN) * $dbu}]
+set feeds {}
+dict for {old_net group} $far {
+  set x 0.0
+  set y 0.0
+  foreach leaf $group {
+    lassign [$leaf getLocation] lx ly
+    set x [expr {$x + $lx / double([llength $group])}]
+    set y [expr {$y + $ly / double([llength $group])}]
+  }
+  set best ""
+  foreach tap $taps {
+    lassign [$tap getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  set tap_net [get_nets [[[$best findITerm Y] getNet] getName]]
+  set pins {}
+  foreach leaf $group {
+    set pin [get_pins [$leaf getName]/A]
+    disconnect_pin [get_nets [$old_net getName]] $pin
+    connect_pin $tap_net $pin
+    lappend pins $pin
+  }
+  lappend feeds [list $old_net $best $best_distance $x $y $pins]
+}
+estimate_parasitics -placement
+
+set fed 0
+set dead {}
+foreach feed $feeds {
+  lassign $feed old_net tap distance x y pins
+  lassign [$tap getLocation] tx ty
+  set stages [expr {max(1, int(ceil($distance / $span)))}]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {($stage - 0.5) / $stages}]
+    set location [list [expr {($tx + ($x - $tx) * $fraction) / $dbu}] [expr {($ty + ($y - $ty) * $fraction) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell [[$tap getMaster] getName] -load_pins $pins -location $location \
+      -buffer_name clock_feed -net_name clock_feed_net]
+    set pins [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  utl::report [format "Clock balance: %d leaves on %s fed from %s, %.1f um, %d buffers" [llength [lindex $feed 5]] \
+    [$old_net getName] [$tap getName] [expr {$distance / $dbu}] $stages]
+  incr fed [llength [lindex $feed 5]]
+
+  # The chain that fed them, back to its first shared net
+  set chain {}
+  set net $old_net
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $chain [$iterm getInst]] < 0} { incr loads }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  lappend dead {*}$chain
+}
+
+# The chains go last, by odb, since remove_buffers strips every buffer when no name matches
+foreach inst $dead {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach net [$block getNets] {
+  if {[string match clock_feed_net* [$net getName]]} { $net setSigType CLOCK }
+}
+utl::report [format "Clock balance: %d leaves fed again from a nearer tap, %d chain buffers removed, median leaf input %.1f ps" \
+  $fed [llength $dead] $median]
+estimate_parasitics -placement
+
 # Groups: each leaf buffer of the register tree, and each clock gate on clk
 # The register tree spans the die, and the repair buffers that reach its west end from the taps in
 # the pool row make those leaves about 90 ps late (B3), so its leaves are balanced one by one.
 set groups {}
+set split 0
 set root_net [$block findNet clk_regs]
 if {$root_net eq "NULL"} { utl::error FLW 940 "no register tree net clk_regs" }
 set nets [list $root_net]
@@ -69,22 +168,38 @@ while {[llength $nets]} {
     if {$output eq "NULL"} continue
     set flops 0
     set buffers 0
+    set flop_pins {}
     foreach load [$output getITerms] {
       if {![$load isInputSignal]} continue
       set load_inst [$load getInst]
       if {[$load_inst findITerm CLK] ne "NULL"} {
         incr flops
+        lappend flop_pins [get_pins [$load getName /]]
       } elseif {[llength [lmap out [$load_inst getITerms] { expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? 1 : [continue]} }]]} {
         incr buffers
       }
     }
     if {$flops && !$buffers} {
       dict set groups [$inst getName] [list $iterm [ncs_group_sinks $output]]
+    } elseif {$flops} {
+      # Flops on a trunk buffer that also drives buffers (W2: four flops on H-tree buffers, 314 ps
+      # against 562 ps for their scan neighbours) get a leaf buffer of their own, balanced as a group.
+      lassign [$iterm getAvgXY] ok x y
+      set leaf [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $flop_pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clock_split -net_name clock_split_net]
+      set leaf_inst [$block findInst [get_full_name $leaf]]
+      set leaf_output [[$leaf_inst findITerm Y] getNet]
+      $leaf_output setSigType CLOCK
+      dict set groups [$leaf_inst getName] [list [$leaf_inst findITerm A] [ncs_group_sinks $leaf_output]]
+      incr split $flops
+      lappend nets $output
     } else {
       lappend nets $output
     }
   }
 }
+utl::report "Clock balance: $split flops moved from trunk buffers to leaf buffers of their own"
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
