@@ -52,7 +52,10 @@ reserve on M6 cost a whole track of 8.9 a gcell; with every track E6 leaves 363 
 -228 ps at global route. The detailed route from there (E7) ends with 9,077 violations, most of them
 over the third pool pair, against E1's 632, so the extra track does not help the router where the
 demand is. W2 (``runs/route_w.rst``) restructures three late selects in the RTL, with the same
-port values in every cycle, and leaves 2,123 failing endpoints at global route against E6's 5,332.
+port values in every cycle, and leaves 2,123 failing endpoints at global route against E6's 5,332. W4
+and W5 (``runs/route_w5.rst``) add three more restructures in the version table and a fix to the
+tree's balance target, which a far leaf had set 70 ps too late in W2: W4's global route leaves
+126 overflow and W5 places with no failing endpoint.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
@@ -68,4 +71,8 @@ and S4: the core ignores the register port while ``reg_rst_n`` is low, which cha
 behaviour after the resets that the specification requires (88,048 synthesised cells). Commit
 0ea9270 is another, for the three largest groups of failing endpoints at E6's global route: the
 walk's row select, the query's unit decode and bank claims, and the forwarding compare are formed
-ahead of their late selects, with the same port values in every cycle (88,633 synthesised cells).
+ahead of their late selects, with the same port values in every cycle (88,633 synthesised cells). Commit
+d2c093d is a third, for W2's groups at global route: the version table's merge row has a select of
+its own, the write's mark compare is a register, and the fold end's remap of the handle tops is
+applied in the last gate, again with the same port values in every cycle (94,721 synthesised
+cells, since ABC maps the shorter paths for delay, ``runs/route_w5.rst``).

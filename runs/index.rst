@@ -568,3 +568,33 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - not measured
      - ``route_w.rst``
+   * - W3
+     - commit d2c093d's merge row alone, the flop split of commit 397e7c9
+     - tree stage, stopped
+     - +1.6 placed
+     - 0 placed
+     - not reached
+     - not reached
+     - not run
+     - not measured
+     - ``route_w5.rst``
+   * - W4
+     - commit d2c093d's merge row and mark register, the tree stage of commit 397e7c9
+     - global route, hold repair
+     - -97.9 placed, -156.2 after the tree, -287.7 at global route before repair
+     - -94.8 at global route (1,800 endpoints)
+     - +9.0 ps after the tree, FF -5.0 ps on 2 endpoints after hold repair at global route
+     - 126 (layer M6 103, layer M4 19)
+     - not run
+     - not measured
+     - ``route_w5.rst``
+   * - W5
+     - commit d2c093d, the tree stage of commit 397e7c9
+     - tree stage, stopped in hold repair
+     - +0.2 placed, -129.5 after setup repair in the tree stage
+     - 0 placed
+     - -66.6 ps when stopped (from -104.8), not converging
+     - not reached
+     - not run
+     - not measured
+     - ``route_w5.rst``
