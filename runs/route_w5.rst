@@ -176,6 +176,25 @@ global route's parasitics its net reaches 370 ps of slew and 123 ps of wire dela
                369.8  123.0 1739.3 v u_state_pool.gen_bank[0].u_data.u_gate.u_icg/ENA (ICGx4_ASAP7_75t_L)
                       -85.2 1451.6   library setup time
 
+W5's hold at the through-bus
+----------------------------
+
+W5's tree stage was run again from its placement up to the end of the balance, and its database
+read before any repair (same figures as W5's balance, since the flow repeats at a fixed thread
+count). Hold then fails on 2,069 endpoints at SS, 521 of them at the through-bus west stage and
+696 in the line buffer's places. The west stage's 512 flops clock at 526.7 to 549.8 ps, and the
+port budget of ``thru_in`` counts from the register at the mean arrival, whose early latency is
+457.2 ps, so the input paths (about 22 ps, port to flop through one buffer) miss hold by 80 ps::
+
+                        0.0  457.2 v input external delay
+     1    1.2    8.7   19.5  478.9 v wire124965/Y (BUFx4f_ASAP7_75t_L)
+                 8.7    0.1  479.0 v u_through_bus.west_stage[78]$_DFF_P_/D (SDFHx4_ASAP7_75t_L)
+                27.0    0.8  549.8 ^ u_through_bus.west_stage[78]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+                             -80.5   slack (VIOLATED)
+
+W4 started its hold repair from a similar -80.5 ps at the same stage and met it, so the stage's
+latency alone does not explain why W5's repair stopped gaining. That was not traced.
+
 Not judged here
 ---------------
 
