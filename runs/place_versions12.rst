@@ -123,7 +123,7 @@ places between the two RTL causes from run to run (``write_stage_unit`` -90 ps a
 above the reset: the shared reset tree, not the wire, sets that path. P5 has 119,959 placed
 cells besides 9,104 taps, 8.4% of them SLVT, at 57.6% utilisation after repair; its
 ``3_place.odb`` passes all 13 checks of ``scripts/check_floorplan.tcl``, cells in the halos
-included. Its picture has since been replaced by later runs' (``runs/ncs_placed.png`` is W2's).
+included. Its picture has since been replaced by later runs' (``runs/ncs_placed.png`` is W5's).
 
 The estimated congestion (the placer's RUDY map of P5) is highest in the gap between pool
 banks 1 and 2, where the version-table cluster's nets run north, and at the mouths of the

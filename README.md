@@ -7,7 +7,7 @@ version sees, and a commit makes the winner part of its parent's version in one 
 is one flat level on ASAP7 at 800 MHz, with twelve SRAM macros, a 512-bit through-bus and a
 register port on its own 100 MHz clock.
 
-![placed layout of run W2 (commit 0ea9270): the pool row across the middle with its three gaps closed, the two pointer-map pairs in the south corners, the cells and the pins](runs/ncs_placed.png)
+![placed layout of run W5 (commit d2c093d): the pool row across the middle with its three gaps closed, the two pointer-map pairs in the south corners, the cells and the pins](runs/ncs_placed.png)
 
 The design is **not signed off**. Release 1.0 is commit 94812a8: its layout is run E1's routed
 database, the first of that release's RTL through the whole flow, and its release run REL1 ends in
