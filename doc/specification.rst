@@ -317,6 +317,11 @@ queue  pointer-map read of the unit's word (a new unit's slot goes into the top 
        is issued
 =====  ====================================================================================
 
+Stage 1's top entry and open flag are registers, loaded as the write enters the stage from the
+tops and flags as that cycle's command and walk end leave them, which are the values that stage 1
+would map. The row update and the bit test's take then start from a flop instead of the handle's
+decode and 12-way select, which took about 550 ps on W7b's tree.
+
 The write queue has four places and works in order. Its head first gets its pointer-map access
 and then its pool access, each in a cycle in which the query pipeline leaves that bank free. The
 port accepts a write every other cycle and only when the queue has room (counted without that

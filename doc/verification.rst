@@ -151,6 +151,12 @@ equivalent). Four survivors are of the kinds above. The fifth is new:
   can show the mutant in a reachable state, but the command did not prove it equivalent. No test
   was added for it, because we found no input sequence that could catch it.
 
+Run F6 is on the RTL whose write stage 1 takes its top entry and open flag from registers loaded
+a cycle early (the record of runs W6 and W7), with the same command at three threads. The bench
+passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches, and mutants are caught 27 of 30
+over all modules (2 others proved equivalent) and 18 of 20 in control logic (1 other proved
+equivalent). The five survivors are the five of F5.
+
 Protocol models
 ---------------
 

@@ -287,6 +287,7 @@ module ncs #(
         .write_decode      (write_stage_decode),
         .write_unit        (write_stage_unit),
         .accept            (event_write),
+        .accept_handle     (wr_ver),
         .accept_unit       (wr_pos[7:0]),
         .write_open        (write_open),
         .write_known       (write_known),

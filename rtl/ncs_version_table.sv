@@ -30,6 +30,7 @@ module ncs_version_table #(
     input  logic [255:0]                      write_decode,
     input  logic [7:0]                        write_unit,
     input  logic                              accept,
+    input  logic [4:0]                        accept_handle,
     input  logic [7:0]                        accept_unit,
     output logic                              write_open,
     output logic                              write_known,
@@ -295,21 +296,77 @@ module ncs_version_table #(
     // Write stage 1: map the handle and test the unit's bit. The unit comes as the one-hot
     // register loaded at acceptance, and the row update below does not wait for the test,
     // because setting a bit that is already set changes nothing.
-    logic [EW-1:0]      write_top;
+    // The handle's top entry (one-hot) and open flag are registers too, loaded a cycle early for
+    // the accepted write and for the held one from the tops as this cycle's command leaves them.
+    // The choice of write and the fold end's move come last, as AND-OR, so that synthesis keeps
+    // the handle selects ahead of them and the row enables and the take start from flops.
+    logic [VERSIONS-1:0][ENTRIES-1:0] kept_entry;
+    logic [VERSIONS-1:0]              open_after;
+    logic [ENTRIES-1:0]               target_entry;
+
+    always_comb begin
+        for (int h = 0; h < VERSIONS; h++) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                kept_entry[h][e] = top_kept[h] == EW'(e);
+            end
+            open_after[h] = advance_clear ? h == 0 : open_next[h];
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+            target_entry[e] = end_target == EW'(e);
+        end
+    end
+
+    // handle selects, the held write's first
+    logic [1:0][4:0]         next_handle;
+    logic [1:0][ENTRIES-1:0] next_kept;
+    logic [1:0]              next_moves;
+    logic [1:0]              next_open;
+    logic                    hit;
+
+    assign next_handle[0] = write_handle;
+    assign next_handle[1] = accept_handle;
+
+    always_comb begin
+        for (int w = 0; w < 2; w++) begin
+            next_kept[w] = ENTRIES'(next_handle[w] >= 5'(VERSIONS));
+            next_moves[w] = 1'b0;
+            next_open[w] = 1'b0;
+            for (int h = 0; h < VERSIONS; h++) begin
+                hit = next_handle[w] == 5'(h);
+                next_kept[w] = next_kept[w] | ({ENTRIES{hit}} & kept_entry[h]);
+                next_moves[w] = next_moves[w] || (hit && top_moves[h]);
+                next_open[w] = next_open[w] || (hit && open_after[h]);
+            end
+        end
+    end
+
+    logic [ENTRIES-1:0] write_kept;
+    logic               write_moves;
+    logic               write_move;
+
+    assign write_kept = ({ENTRIES{accept}} & next_kept[1]) | ({ENTRIES{!accept}} & next_kept[0]);
+    assign write_moves = (accept && next_moves[1]) || (!accept && next_moves[0]);
+    assign write_move = fold_end && write_moves;
+
+    // After a reset the held handle is the root's, which is open.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_open <= 1'b1;
+        end else begin
+            write_open <= (accept && next_open[1]) || (!accept && next_open[0]);
+        end
+        if (!rst_n || advance_clear) begin
+            write_entry <= ENTRIES'(1);
+        end else begin
+            write_entry <= ({ENTRIES{write_move}} & target_entry) | ({ENTRIES{!write_move}} & write_kept);
+        end
+    end
+
     logic [ENTRIES-1:0] write_column;
     logic               write_legal;
 
     always_comb begin
-        write_open = 1'b0;
-        write_top = '0;
-        for (int h = 0; h < VERSIONS; h++) begin
-            if (write_handle == 5'(h)) begin
-                write_open = open[h];
-                write_top = top[h];
-            end
-        end
         for (int e = 0; e < ENTRIES; e++) begin
-            write_entry[e] = write_top == EW'(e);
             write_column[e] = |(valid_row[e] & write_decode) || (mark_hit && mark_entry == EW'(e));
         end
     end
@@ -337,7 +394,7 @@ module ncs_version_table #(
     always_ff @(posedge clk) begin
         if (reset_seen && rst_n && !advance_clear) begin
             assert (!resolve_open || live[resolve_top]);
-            assert (!(write_valid && write_open) || live[write_top]);
+            assert (!(write_valid && write_open) || |(live & write_entry));
             assert (&parent_live);
         end
     end
@@ -402,7 +459,7 @@ module ncs_version_table #(
         logic [255:0] row_next;
 
         assign clear = advance_clear || ((fold_end || reclaim_end) && end_entry == EW'(e));
-        assign load = (fold_end && end_target == EW'(e)) || (write_legal && write_top == EW'(e));
+        assign load = (fold_end && end_target == EW'(e)) || (write_legal && write_entry[e]);
         assign walk_mark = mark_valid && mark_entry == EW'(e);
         assign row_next = {256{!clear}} & (valid_row[e] | ({256{load}} & row_load) | ({256{walk_mark}} & mark_decode));
 
