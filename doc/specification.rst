@@ -523,14 +523,25 @@ jog between two M5 tracks or an M3 run to the next buffer, is trunk wiring and f
 clock-layer check (``scripts/layout_targets.tcl``). Leaf nets, whose loads are only flop,
 clock-gate and macro clock pins, may use any routing layer.
 
-Each clock gate is copied for every group of at most 64 of its registers within 80 um (half
-perimeter), and the copy stands at the group's centre before the tree is built
-(``flow/cts_gate_copies.tcl``). A gate whose registers spread over half the die otherwise needs up
-to 258 ps below it, and the builder then delays every other leaf to match (runs K1 to K3). The
-copies share the gate's clock, enable and test enable, so the function is unchanged. A BUFx12 beside
-the enable's driver feeds the enables of a gate and its copies, so that the enable's logic sees one
-load. After the tree the flow repairs setup, bounded in iterations, and then hold at both corners,
-and it does the same again on the global route's parasitics.
+Each clock gate is copied for every group of at most 16 of its registers within 30 um (half
+perimeter), the size of the builder's own leaf clusters, and the copy stands at the group's centre
+before the tree is built (``flow/cts_gate_copies.tcl``). A gate whose registers spread over half
+the die otherwise needs up to 258 ps below it, and the builder then delays every other leaf to
+match (runs K1 to K3). The copies share the gate's clock, enable and test enable, so the function
+is unchanged. Once the tree is built, each copy drives its registers directly, as a leaf buffer
+does, and the builder's buffers and dummy loads below it are removed: with groups of 64 within
+80 um the builder put two levels below every copy, and the gate's clock pin came 100 to 112 ps
+ahead of its registers (W5), which every enable path lost and every other group was delayed to
+match. The gates are ICGx5 cells, and a gate whose output slew exceeds 40 ps at SS with its
+registers and wire becomes an ICGx8DC, whose enable setup time is about 35 ps longer.
+
+The copies' enables get a tree of two levels: a buffer at the centre of each group of at most 8
+copies within 40 um, and a BUFx12 beside the enable's driver that feeds those buffers, so that
+the enable's logic sees one load. A design repair then buffers the long nets of those trees and
+any other net over the slew and capacitance limits: on W5's placement it found 1,933 such nets
+(run W6), among them the copies' enables, one of which had reached 469 ps of slew on W5's tree. After the tree the flow
+repairs setup, bounded in iterations, and then hold at both corners, and it does the same again
+on the global route's parasitics.
 
 Once the tree is legal, every leaf buffer of the register tree and every clock gate on ``clk``
 is a group, and each group gets delay buffers at its input until its mean latency is near the

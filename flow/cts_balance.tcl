@@ -32,6 +32,83 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set_propagated_clock [all_clocks]
 
+# Gated leaves
+# A clock gate copy stands at the centre of at most NCS_GATE_GROUP registers, a leaf cluster's size,
+# but the builder still puts a root buffer, leaf buffers and a dummy load below it (W5: path depth
+# 2 for a gate of 8 registers, its clock pin 112 ps ahead of them). The gate drives its registers
+# directly instead, as a leaf buffer does, so its clock pin is only the gate's own delay ahead.
+# A gate whose subtree holds another gate, an inverter or more registers keeps its subtree.
+proc ncs_flatten_gate {gate limit} {
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} { return 0 }
+  set sinks {}
+  set cells {}
+  set subnets {}
+  set nets [list $gclk]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || [string match ICG* $master]} { return 0 }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend sinks $iterm
+        continue
+      }
+      set outputs [lmap out [$inst getITerms] { expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? [$out getNet] : [continue]} }]
+      if {![llength $outputs]} {
+        # a dummy load of the builder
+        lappend cells $inst
+      } elseif {[string match BUF* $master] && [llength $outputs] == 1} {
+        lappend cells $inst
+        lappend nets [lindex $outputs 0]
+        lappend subnets [lindex $outputs 0]
+      } else {
+        return 0
+      }
+    }
+  }
+  if {![llength $cells] || [llength $sinks] > $limit} { return 0 }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $gclk
+  }
+  foreach inst $cells { odb::dbInst_destroy $inst }
+  foreach net $subnets { odb::dbNet_destroy $net }
+  return [llength $cells]
+}
+
+set flattened {}
+set flat_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set count [ncs_flatten_gate $inst $::env(NCS_GATE_GROUP)]
+  if {$count} {
+    lappend flattened $inst
+    incr flat_cells $count
+  }
+}
+utl::report "Clock balance: [llength $flattened] clock gates drive their registers directly, $flat_cells buffers and dummy loads of the builder removed below them"
+
+# A gate whose registers and wire load its output past CTS_GATE_SLEW at SS gets the strong size.
+# The strong gate's enable setup time is about 35 ps longer, so the others keep the plain size.
+estimate_parasitics -placement
+set strong [[ord::get_db] findMaster $::env(CTS_GATE_STRONG_CELL)]
+set upsized 0
+foreach gate $flattened {
+  if {[get_property [get_pins [$gate getName]/GCLK] slew_max] <= $::env(CTS_GATE_SLEW)} continue
+  if {![$gate swapMaster $strong]} { utl::error FLW 941 "cannot size [$gate getName] to $::env(CTS_GATE_STRONG_CELL)" }
+  incr upsized
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach gate $flattened {
+  set worst [expr {max($worst, [get_property [get_pins [$gate getName]/GCLK] slew_max])}]
+}
+utl::report [format "Clock balance: %d clock gates sized to %s for their load, worst gate output slew %.1f ps" \
+  $upsized $::env(CTS_GATE_STRONG_CELL) $worst]
+
 # The builder's delay buffers on clk
 # Their delays were chosen before the gaps were cleared and the tree legalised, so they come out
 # and the groups are balanced again from the placed tree.

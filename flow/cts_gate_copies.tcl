@@ -70,10 +70,17 @@ utl::report "Clock gates: [llength $gates] gates, $copies copies beside their re
 
 # Enables of copied gates
 # The last gate of an enable's logic would drive every copy over the register's whole spread (K2:
-# an AOI21x1 with 16 copies, 854 ps of slew). A strong buffer beside that driver takes the copies'
-# pins, so the logic sees one load and the long wire gets a strong driver.
+# an AOI21x1 with 16 copies, 854 ps of slew). The copies' enables get a tree of two levels: a
+# buffer at the centre of each group of at most NCS_ENABLE_GROUP copies within NCS_ENABLE_REACH um,
+# and a strong buffer beside the enable's driver that feeds those buffers, so that the logic sees
+# one load. A single buffer at the driver with one net to every copy (W5) reached 469 ps of slew
+# and 157 ps of wire delay over 12 copies, and the design repair turned the same net into a chain
+# of six buffers, 274 ps long, over the copies of one version-table row (trial W7a).
 set enable_buffer $::env(NCS_GATE_ENABLE_BUFFER)
+set enable_leaf $::env(NCS_ENABLE_LEAF_BUFFER)
+set enable_reach [expr {$::env(NCS_ENABLE_REACH) * $dbu}]
 set buffered 0
+set enable_leaves 0
 foreach family $copied {
   set enable [[[lindex $family 0] findITerm ENA] getNet]
   if {$enable eq "NULL"} continue
@@ -83,10 +90,32 @@ foreach family $copied {
   }
   if {$driver eq ""} continue
   lassign [$driver getAvgXY] ok x y
-  set pins [lmap gate $family { get_pins [$gate getName]/ENA }]
+  set places [lmap gate $family { concat [$gate getLocation] [list [get_pins [$gate getName]/ENA]] }]
+  set clusters [ncs_split_sinks $places $::env(NCS_ENABLE_GROUP) $enable_reach]
+  if {[llength $clusters] == 1} {
+    set pins [lmap place $places { lindex $place 2 }]
+  } else {
+    set pins {}
+    foreach cluster $clusters {
+      set cx [expr {[tcl::mathop::+ {*}[lmap place $cluster { lindex $place 0 }]] / double([llength $cluster])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap place $cluster { lindex $place 1 }]] / double([llength $cluster])}]
+      set leaf [insert_buffer -buffer_cell $enable_leaf -load_pins [lmap place $cluster { lindex $place 2 }] \
+        -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name gate_enable_leaf -net_name gate_enable_group]
+      lappend pins [get_pins -of_objects $leaf -filter "direction == input"]
+      incr enable_leaves
+    }
+  }
   insert_buffer -buffer_cell $enable_buffer -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name gate_enable_buffer -net_name gate_enable
   incr buffered
 }
-utl::report "Clock gates: $buffered copied enables buffered at their drivers"
+utl::report "Clock gates: $buffered copied enables buffered at their drivers, $enable_leaves group buffers below them"
+
+# The top nets of those trees still run across the register's whole area. The placement's design
+# repair has already run, so a design repair here finds the new enable nets and buffers them to
+# the slew and capacitance limits.
+# The flow sets its dont-use list only after this hook, so it is set here first.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
