@@ -55,7 +55,13 @@ demand is. W2 (``runs/route_w.rst``) restructures three late selects in the RTL,
 port values in every cycle, and leaves 2,123 failing endpoints at global route against E6's 5,332. W4
 and W5 (``runs/route_w5.rst``) add three more restructures in the version table and a fix to the
 tree's balance target, which a far leaf had set 70 ps too late in W2: W4's global route leaves
-126 overflow and W5 places with no failing endpoint.
+126 overflow and W5 places with no failing endpoint. W6 and W7 (``runs/route_w7.rst``) rebuild the
+clock gates as leaf drivers, each copy on at most 16 registers within 30 um with the builder's
+subtree below it removed, and give the copies' enables trees of their own, with a design repair
+before the tree (commit 417afa5). The balance target falls from 531 to 467 ps, but a version-table
+row's enable has to cross the whole table to reach its copies. W6's global route, with the design
+repair alone, overflows by 3,738. Commit 46d8e6c registers the write stage's top entry, which
+started both of the largest failing groups.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
@@ -75,4 +81,7 @@ ahead of their late selects, with the same port values in every cycle (88,633 sy
 d2c093d is a third, for W2's groups at global route: the version table's merge row has a select of
 its own, the write's mark compare is a register, and the fold end's remap of the handle tops is
 applied in the last gate, again with the same port values in every cycle (94,721 synthesised
-cells, since ABC maps the shorter paths for delay, ``runs/route_w5.rst``).
+cells, since ABC maps the shorter paths for delay, ``runs/route_w5.rst``). Commit 46d8e6c is a fourth,
+for the write handle's groups after W7b's tree: stage 1's top entry and open flag are registers
+loaded a cycle early, with the same port values in every cycle (100,861 synthesised cells,
+``runs/route_w7.rst``).

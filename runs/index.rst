@@ -593,8 +593,38 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - tree stage, stopped in hold repair
      - +0.2 placed, -129.5 after setup repair in the tree stage
      - 0 placed
-     - -66.6 ps when stopped (from -104.8), not converging
+     - -66.6 ps when stopped (from -104.8), stopped before the end of its first pass (``route_w7.rst``)
      - not reached
      - not run
      - not measured
      - ``route_w5.rst``
+   * - W6
+     - commit d2c093d, W5's placement, design repair after the gate copies
+     - global route, hold repair
+     - -325.8 after the tree before repair, -122.7 at the end of the tree stage, -333.0 at global route before repair
+     - -6.5 at the end of the tree stage, -214.6 at global route before repair (1,907 endpoints)
+     - +9.9 ps after the tree (11,686 buffers), -117.9 ps at FF at global route before repair, its repair not finished
+     - 3,738 (layer M6 1,551, layer M3 773, layer M4 644)
+     - not run
+     - not measured
+     - ``route_w7.rst``
+   * - W7a, W7b
+     - commit d2c093d, W5's placement; trials of the tree stage of commit 417afa5, stopped after the balance
+     - tree stage, balance
+     - -363.2 (W7a) and -339.9 (W7b) after the tree, before repair
+     - -172.1 and -157.5 (copies' enables counted one by one)
+     - -73.2 and -70.5 ps before repair
+     - not reached
+     - not run
+     - not measured
+     - ``route_w7.rst``
+   * - W7
+     - commit d2c093d, W5's placement, the tree stage of commit 417afa5 with setup repair bounded at 300
+     - tree stage, setup repair still running
+     - -340.9 after the tree before repair, -138.2 at the 890th iteration of setup repair
+     - not reached
+     - -70.5 ps before repair, as W7b
+     - not reached
+     - not run
+     - not measured
+     - ``route_w7.rst``

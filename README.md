@@ -26,7 +26,13 @@ row select and the query's late selects off the critical paths without changing 
 behaviour, and halves the failing endpoints at global route (2,123, TNS -89 ns, WNS -178 ps). W4 and W5
 (`runs/route_w5.rst`) take three more late selects out of the version table (commit d2c093d) and
 mend the clock balance's target (commit 397e7c9): W4 meets hold after the tree and leaves 126
-overflow at global route, W5 places with no failing endpoint. D1 to D3 trace the loss at global route to
+overflow at global route, W5 places with no failing endpoint. W6 and W7 (`runs/route_w7.rst`) make
+each clock-gate copy the leaf driver of its own registers and give the copies' enables trees of their
+own (commit 417afa5): the balance target falls from 531 to 467 ps and the clock pins over 45 ps from
+13 to 1, but the row enables lose more in their spread than the gates gain, and W6's global route,
+with the design repair before the tree alone, overflows by 3,738. Commit 46d8e6c registers
+the write stage's top entry, whose decode and select start the two largest failing groups; no run has
+placed that RTL yet. D1 to D3 trace the loss at global route to
 clock trunks detoured on layer M6, gate-copy enables and long repeater chains
 (`runs/route_d.rst`). The path to here is told in `runs/history.rst`.
 
@@ -38,13 +44,13 @@ closure runs after it.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -43.5 ps at SS (M6), -12.7 ps on commit 4f7b416's RTL (E5), -51.1 ps on commit 0ea9270's (W2); after the tree -240 ps (E1), -90 ps with gate copies and setup repair (E2), -124 ps on commit 4f7b416's RTL (E5), -108 ps on commit 0ea9270's (W2); at global route -313 ps on E2's tree with critical nets first (D3), -267 ps on E5's, -228 ps with every M6 track (E6), -178 ps on the RTL of commit 0ea9270 (W2); placed +0.2 ps, after the tree -130 ps on commit d2c093d's (W5) | M6, E5, E1, E2, D3, E6, W2, W5 | open |
+| core clock | 800 MHz (1.25 ns) | placed WNS -43.5 ps at SS (M6), -12.7 ps on commit 4f7b416's RTL (E5), -51.1 ps on commit 0ea9270's (W2); after the tree -240 ps (E1), -90 ps with gate copies and setup repair (E2), -124 ps on commit 4f7b416's RTL (E5), -108 ps on commit 0ea9270's (W2); at global route -313 ps on E2's tree with critical nets first (D3), -267 ps on E5's, -228 ps with every M6 track (E6), -178 ps on the RTL of commit 0ea9270 (W2); placed +0.2 ps, after the tree -130 ps on commit d2c093d's (W5), -123 ps with the design repair before the tree (W6) | M6, E5, E1, E2, D3, E6, W2, W5, W6 | open |
 | setup at SS, 4% aging | slack >= 0 | -484 ps, 6,004 of 38,837 endpoints, TNS -908 ns, routed and extracted; -56 ps at TT | S4 | open |
 | hold at SS and FF | slack >= 0 | -144 ps at SS and -130 ps at FF (691 and 1,566 endpoints) on E1; E2 meets hold after the tree with 11,081 buffers against E1's 17,369 | S4, E2 | open |
-| max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps | S4 | open |
+| max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b) | S4, W5, W7b | open |
 | clock skew at ports | 62.5 ps from the mean arrival | 157 ps at SS, 160 of 4,867 port registers over | S4 | open |
 | clock layers | M5 to M7 above the leaf buffers, pin access within 0.3 um | 1,504 of 2,000 trunk nets have pieces below M5 beyond the allowance | S4 | open |
-| routing | no overflow, no DRC | global route 1,517 overflow on E1 (876 on layer M6, 589 on layer M4), detailed route stopped after seven passes; 617 router markers, 116 shorts and 29 deck markers in S4; the closed pool channels take the overflow of E1's placement from 510 to 70 (O1) at a cost in timing that rules them out (E4); 1,531 on the RTL of commit 4f7b416 (E5), 363 with every M6 track for the router (E6), whose detailed route ends with 9,077 violations after seven passes (E7); 667 on the RTL of commit 0ea9270 (W2); 126 with commit d2c093d's merge row and mark register (W4) | E1, S4, O1, E5, E6, E7, W2, W4 | open |
+| routing | no overflow, no DRC | global route 1,517 overflow on E1 (876 on layer M6, 589 on layer M4), detailed route stopped after seven passes; 617 router markers, 116 shorts and 29 deck markers in S4; the closed pool channels take the overflow of E1's placement from 510 to 70 (O1) at a cost in timing that rules them out (E4); 1,531 on the RTL of commit 4f7b416 (E5), 363 with every M6 track for the router (E6), whose detailed route ends with 9,077 violations after seven passes (E7); 667 on the RTL of commit 0ea9270 (W2); 126 with commit d2c093d's merge row and mark register (W4); 3,738 on commit d2c093d's placement with the design repair before the tree (W6) | E1, S4, O1, E5, E6, E7, W2, W4, W6 | open |
 | IR drop | 2% per rail | VSS 2.27% (15.9 mV) at pointer-map bank 0, VDD within 2%; the I1 grid, which is not in the release, takes the flow's estimate there from 13.9 to 11.4 mV | S4, I1 | open |
 | SLVT share | at most 32% of cells | 5.5% (7,621 of 137,324) | S4 | met |
 | scan | 8 chains, every flop | scan shift through all 8 chains passes on the final netlist, 18,305 flops | S4 | met |
