@@ -92,12 +92,12 @@ bounds setup repair at 300 iterations, as W5 did, where the commit bounds it at 
      - -129.5, 175, -5.5
      - -122.4, 184, -5.5
      - not run
-     - -138.2 ps at the 890th iteration, still running (W7)
+     - -103.0, 527, -13.1 (W7, 1,800 iterations in 8,691 s)
    * - hold after the tree (ps); hold buffers; repair time
      - stopped at -66.6
      - +9.9; 11,686; 2,799 s
      - not run
-     - not reached
+     - from -94.8 on 5,918 endpoints (TNS -62.6 ns), still running (W7)
    * - end of the tree stage: setup WNS (ps), TNS (ns)
      - not reached
      - -122.7, -6.5
@@ -117,7 +117,9 @@ W5's. Read by endpoint group before repair, with the worst slack of each::
     u_allocator.gen_bank          18  -189.4 ps      65  -193.8 ps
 
 So the gate groups come out worse before repair, and so do some register groups, although the
-balance target fell by 63 ps. On W7b's worst path the enable logic ends at 1,544.0 ps and the
+balance target fell by 63 ps. After setup repair W7 reads -103.0 ps, against W5's -129.5 ps and
+W6's -122.4 ps, but its repair took 1,800 iterations and 8,691 s (W5: 1,200 and about 83
+minutes), at up to 27 s an iteration. On W7b's worst path the enable logic ends at 1,544.0 ps and the
 copy's enable comes at 1,896.0 ps, after the driver's BUFx12, a chain of six repair buffers and
 the group buffer. The 42 copies of that row's gate stand over 170 x 92 um (x 8 to 178 um, y 6
 to 98 um), because a row's bits spread over the whole version table, and the enable's driver is
@@ -196,7 +198,7 @@ had not reached the tree stage when this record was written.
 Not judged here
 ---------------
 
-No detailed route and no sign-off check were run. W7's setup repair after the tree had not ended
+No detailed route and no sign-off check were run. W7's hold repair after the tree had not ended
 when this record was written, and neither W7 nor W8 has a global route here. The equivalence proof
 is a scratch script (one clock for ``clk`` and ``reg_clk``, the gated registers as load enables,
 the SRAMs cut), not a committed check. The tree stage's changes were judged together with the

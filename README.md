@@ -29,8 +29,9 @@ mend the clock balance's target (commit 397e7c9): W4 meets hold after the tree a
 overflow at global route, W5 places with no failing endpoint. W6 and W7 (`runs/route_w7.rst`) make
 each clock-gate copy the leaf driver of its own registers and give the copies' enables trees of their
 own (commit 417afa5): the balance target falls from 531 to 467 ps and the clock pins over 45 ps from
-13 to 1, but the row enables lose more in their spread than the gates gain, and W6's global route,
-with the design repair before the tree alone, overflows by 3,738. Commit 46d8e6c registers
+13 to 1. Before repair the row enables lose more in their spread than the gates gain, and after setup
+repair W7 reads -103 ps against W5's -130 ps. W6's global route, with the design repair before the
+tree alone, overflows by 3,738. Commit 46d8e6c registers
 the write stage's top entry, whose decode and select start the two largest failing groups; no run has
 placed that RTL yet. D1 to D3 trace the loss at global route to
 clock trunks detoured on layer M6, gate-copy enables and long repeater chains
@@ -44,7 +45,7 @@ closure runs after it.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -43.5 ps at SS (M6), -12.7 ps on commit 4f7b416's RTL (E5), -51.1 ps on commit 0ea9270's (W2); after the tree -240 ps (E1), -90 ps with gate copies and setup repair (E2), -124 ps on commit 4f7b416's RTL (E5), -108 ps on commit 0ea9270's (W2); at global route -313 ps on E2's tree with critical nets first (D3), -267 ps on E5's, -228 ps with every M6 track (E6), -178 ps on the RTL of commit 0ea9270 (W2); placed +0.2 ps, after the tree -130 ps on commit d2c093d's (W5), -123 ps with the design repair before the tree (W6) | M6, E5, E1, E2, D3, E6, W2, W5, W6 | open |
+| core clock | 800 MHz (1.25 ns) | placed WNS -43.5 ps at SS (M6), -12.7 ps on commit 4f7b416's RTL (E5), -51.1 ps on commit 0ea9270's (W2); after the tree -240 ps (E1), -90 ps with gate copies and setup repair (E2), -124 ps on commit 4f7b416's RTL (E5), -108 ps on commit 0ea9270's (W2); at global route -313 ps on E2's tree with critical nets first (D3), -267 ps on E5's, -228 ps with every M6 track (E6), -178 ps on the RTL of commit 0ea9270 (W2); placed +0.2 ps, after the tree -130 ps on commit d2c093d's (W5), -123 ps with the design repair before the tree (W6), -103 ps after setup repair with the gates as leaf drivers (W7) | M6, E5, E1, E2, D3, E6, W2, W5, W6, W7 | open |
 | setup at SS, 4% aging | slack >= 0 | -484 ps, 6,004 of 38,837 endpoints, TNS -908 ns, routed and extracted; -56 ps at TT | S4 | open |
 | hold at SS and FF | slack >= 0 | -144 ps at SS and -130 ps at FF (691 and 1,566 endpoints) on E1; E2 meets hold after the tree with 11,081 buffers against E1's 17,369 | S4, E2 | open |
 | max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b) | S4, W5, W7b | open |
