@@ -628,3 +628,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - not measured
      - ``route_w7.rst``
+   * - W8
+     - commit 46d8e6c with the tree stage of commit 417afa5
+     - tree stage, running
+     - -35.5 placed (9 endpoints, ``rsp_valid``)
+     - -0.1 placed
+     - not reached
+     - not reached
+     - not run
+     - not measured
+     - ``route_w7.rst``

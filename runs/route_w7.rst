@@ -192,14 +192,19 @@ instead of 1,029 ps. That is an estimate from the report, not a timing run. The 
 the enable tree remain on the path. The new path from ``wr_ver`` and ``wr_valid`` to the
 registers is 12 levels from the port.
 
-W8 runs commit 417afa5 (this RTL and the tree stage above) from synthesis with seven threads. It
-had not reached the tree stage when this record was written.
+W8 runs commit 417afa5 (this RTL and the tree stage above) from synthesis with seven threads. Its
+placement ends at -35.5 ps on 9 endpoints (``rsp_valid``), against W5's +0.2 ps with none, and
+before the placement's last timing repair 736 endpoints fail (worst -91.3 ps) against W5's 264.
+Its tree stage was running when this record was written. The worst placed paths moved to the
+response port, the mark's valid bit, the query's resolved top and the pending row, none of which
+the change touches, so we read the difference as the placement's variance with a new netlist, but
+did not trace it.
 
 Not judged here
 ---------------
 
 No detailed route and no sign-off check were run. W7's hold repair after the tree had not ended
-when this record was written, and neither W7 nor W8 has a global route here. The equivalence proof
+when this record was written, W8 was in its tree stage, and neither has a global route here. The equivalence proof
 is a scratch script (one clock for ``clk`` and ``reg_clk``, the gated registers as load enables,
 the SRAMs cut), not a committed check. The tree stage's changes were judged together with the
 design repair in W7, and the design repair alone in W6.

@@ -32,8 +32,8 @@ own (commit 417afa5): the balance target falls from 531 to 467 ps and the clock 
 13 to 1. Before repair the row enables lose more in their spread than the gates gain, and after setup
 repair W7 reads -103 ps against W5's -130 ps. W6's global route, with the design repair before the
 tree alone, overflows by 3,738. Commit 46d8e6c registers
-the write stage's top entry, whose decode and select start the two largest failing groups; no run has
-placed that RTL yet. D1 to D3 trace the loss at global route to
+the write stage's top entry, whose decode and select start the two largest failing groups; W8 places
+that RTL at -35.5 ps on 9 endpoints, where W5 placed at +0.2 ps, and had not finished its tree. D1 to D3 trace the loss at global route to
 clock trunks detoured on layer M6, gate-copy enables and long repeater chains
 (`runs/route_d.rst`). The path to here is told in `runs/history.rst`.
 
