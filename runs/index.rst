@@ -620,10 +620,10 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_w7.rst``
    * - W7
      - commit d2c093d, W5's placement, the tree stage of commit 417afa5 with setup repair bounded at 300
-     - tree stage, hold repair still running
-     - -340.9 after the tree before repair, -103.0 after setup repair
-     - -13.1 after setup repair (527 endpoints, each copy's enable counted)
-     - -94.8 ps before hold repair (5,918 endpoints)
+     - tree stage done, global route running
+     - -340.9 after the tree before repair, -103.0 after setup repair, -104.6 at the end of the tree stage
+     - -17.0 at the end of the tree stage (each copy's enable counted)
+     - +9.5 ps after the tree (from -94.8 on 5,918 endpoints, 11,784 buffers)
      - not reached
      - not run
      - not measured

@@ -97,12 +97,12 @@ bounds setup repair at 300 iterations, as W5 did, where the commit bounds it at 
      - stopped at -66.6
      - +9.9; 11,686; 2,799 s
      - not run
-     - from -94.8 on 5,918 endpoints (TNS -62.6 ns), still running (W7)
+     - +9.5 (from -94.8 on 5,918 endpoints, TNS -62.6 ns); 11,784; 1,762 s (W7)
    * - end of the tree stage: setup WNS (ps), TNS (ns)
      - not reached
      - -122.7, -6.5
      - not run
-     - not reached
+     - -104.6, -17.0 (W7)
 
 The endpoint TNS of W7a and W7b counts every copy's enable as an endpoint of its own, and those
 trees have 1,292 copies against 294, so their TNS and failing endpoints are not comparable with
@@ -203,8 +203,8 @@ did not trace it.
 Not judged here
 ---------------
 
-No detailed route and no sign-off check were run. W7's hold repair after the tree had not ended
-when this record was written, W8 was in its tree stage, and neither has a global route here. The equivalence proof
+No detailed route and no sign-off check were run. W7 was in its global route and W8 in its tree
+stage when this record was written, and neither has a global route here. The equivalence proof
 is a scratch script (one clock for ``clk`` and ``reg_clk``, the gated registers as load enables,
 the SRAMs cut), not a committed check. The tree stage's changes were judged together with the
 design repair in W7, and the design repair alone in W6.
