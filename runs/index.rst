@@ -620,11 +620,11 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_w7.rst``
    * - W7
      - commit d2c093d, W5's placement, the tree stage of commit 417afa5 with setup repair bounded at 300
-     - tree stage done, global route running
+     - global route, hold repair running
      - -340.9 after the tree before repair, -103.0 after setup repair, -104.6 at the end of the tree stage
      - -17.0 at the end of the tree stage (each copy's enable counted)
-     - +9.5 ps after the tree (from -94.8 on 5,918 endpoints, 11,784 buffers)
-     - not reached
+     - +9.5 ps after the tree (from -94.8 on 5,918 endpoints, 11,784 buffers), -48.5 ps at global route before repair
+     - 5,059 (layer M6 2,091, layer M3 895, layer M4 822)
      - not run
      - not measured
      - ``route_w7.rst``

@@ -149,6 +149,11 @@ placement never reached global route, so how much of the overflow the placement 
 much the design repair was not separated. W6's hold repair at global route started from -117.9 ps
 on 2,093 endpoints and was still running, at about 5 s an iteration, when this record was written.
 
+W7's global route, on the same placement with the whole tree stage of commit 417afa5, ends with
+5,059 overflow (layer M6 2,091, M3 895, M4 822, M5 701) and 2.353 m of wire, more than W6's, and
+its hold repair at global route starts from -48.5 ps on 2,111 endpoints. Its setup on the global
+route's parasitics was not read before this record was written.
+
 Hold repair's plateau
 ---------------------
 
@@ -203,8 +208,8 @@ did not trace it.
 Not judged here
 ---------------
 
-No detailed route and no sign-off check were run. W7 was in its global route and W8 in its tree
-stage when this record was written, and neither has a global route here. The equivalence proof
+No detailed route and no sign-off check were run. W7 was in its hold repair at global route and W8
+in its tree stage when this record was written. The equivalence proof
 is a scratch script (one clock for ``clk`` and ``reg_clk``, the gated registers as load enables,
 the SRAMs cut), not a committed check. The tree stage's changes were judged together with the
 design repair in W7, and the design repair alone in W6.

@@ -31,7 +31,7 @@ each clock-gate copy the leaf driver of its own registers and give the copies' e
 own (commit 417afa5): the balance target falls from 531 to 467 ps and the clock pins over 45 ps from
 13 to 1. Before repair the row enables lose more in their spread than the gates gain, and after setup
 repair W7 reads -103 ps against W5's -130 ps. W6's global route, with the design repair before the
-tree alone, overflows by 3,738. Commit 46d8e6c registers
+tree alone, overflows by 3,738, and W7's by 5,059. Commit 46d8e6c registers
 the write stage's top entry, whose decode and select start the two largest failing groups; W8 places
 that RTL at -35.5 ps on 9 endpoints, where W5 placed at +0.2 ps, and had not finished its tree. D1 to D3 trace the loss at global route to
 clock trunks detoured on layer M6, gate-copy enables and long repeater chains
@@ -51,7 +51,7 @@ closure runs after it.
 | max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b) | S4, W5, W7b | open |
 | clock skew at ports | 62.5 ps from the mean arrival | 157 ps at SS, 160 of 4,867 port registers over | S4 | open |
 | clock layers | M5 to M7 above the leaf buffers, pin access within 0.3 um | 1,504 of 2,000 trunk nets have pieces below M5 beyond the allowance | S4 | open |
-| routing | no overflow, no DRC | global route 1,517 overflow on E1 (876 on layer M6, 589 on layer M4), detailed route stopped after seven passes; 617 router markers, 116 shorts and 29 deck markers in S4; the closed pool channels take the overflow of E1's placement from 510 to 70 (O1) at a cost in timing that rules them out (E4); 1,531 on the RTL of commit 4f7b416 (E5), 363 with every M6 track for the router (E6), whose detailed route ends with 9,077 violations after seven passes (E7); 667 on the RTL of commit 0ea9270 (W2); 126 with commit d2c093d's merge row and mark register (W4); 3,738 on commit d2c093d's placement with the design repair before the tree (W6) | E1, S4, O1, E5, E6, E7, W2, W4, W6 | open |
+| routing | no overflow, no DRC | global route 1,517 overflow on E1 (876 on layer M6, 589 on layer M4), detailed route stopped after seven passes; 617 router markers, 116 shorts and 29 deck markers in S4; the closed pool channels take the overflow of E1's placement from 510 to 70 (O1) at a cost in timing that rules them out (E4); 1,531 on the RTL of commit 4f7b416 (E5), 363 with every M6 track for the router (E6), whose detailed route ends with 9,077 violations after seven passes (E7); 667 on the RTL of commit 0ea9270 (W2); 126 with commit d2c093d's merge row and mark register (W4); 3,738 on commit d2c093d's placement with the design repair before the tree (W6), 5,059 with the tree stage of commit 417afa5 (W7) | E1, S4, O1, E5, E6, E7, W2, W4, W6, W7 | open |
 | IR drop | 2% per rail | VSS 2.27% (15.9 mV) at pointer-map bank 0, VDD within 2%; the I1 grid, which is not in the release, takes the flow's estimate there from 13.9 to 11.4 mV | S4, I1 | open |
 | SLVT share | at most 32% of cells | 5.5% (7,621 of 137,324) | S4 | met |
 | scan | 8 chains, every flop | scan shift through all 8 chains passes on the final netlist, 18,305 flops | S4 | met |
