@@ -495,6 +495,15 @@ beside its ``thru_out`` pin (``flow/bus_stages.tcl``), so the bus crosses the ba
 macros in the cycle between the stages. Left to the placer, both stages went to the east end
 (run N3), and every bit then crossed the die inside its input budget.
 
+Between the stages each bit has exactly one BUFx6f repeater in each of the four pin channels, which
+the flow places after global placement, so the spans over the macros are 85 to 98 um. The nets that
+the repeaters drive are kept from the placement's and the tree's repair, because the repair reads
+the placement estimate's mean wire of 32 ohm/um, while over the macros the bus can run only on M6
+at about 12 ohm/um. With the estimate, a span comes to about 72 ps of transition at SS, and with M6
+wires to about 50 ps, within the 70 ps limit. Left to the repair, the bus had 8 to 21 BUFx4f
+repeaters a bit (5,475 in all on W8's placement), about 740 of them in or beside the third pair's
+channel, and global route overflowed there most (runs W8 to W12).
+
 The rows, measured on the floorplan database, give 15,085 um2 for cells in the south region, 8,157
 um2 in the middle band (its ends and the pool channels) and 8,744 um2 in the north strip, 31,986
 um2 in all.
@@ -540,15 +549,18 @@ copies within 40 um, and a BUFx12 beside the enable's driver that feeds those bu
 the enable's logic sees one load. A design repair then buffers the long nets of those trees and
 any other net over the slew and capacitance limits: on W5's placement it found 1,933 such nets
 (run W6), among them the copies' enables, one of which had reached 469 ps of slew on W5's tree. After the tree the flow
-repairs setup, bounded in iterations, and then hold at both corners, and it does the same again
-on the global route's parasitics.
+repairs setup, bounded in iterations, and then hold at both corners. On the global route's
+parasitics it repairs hold only: setup repair there made no headway on E2's and E5's trees, and on
+W8's it took the worst slack from -184.2 to -245.5 ps in 150 iterations (run W9), swinging between
+-180 and -281 ps as each of its changes was routed again.
 
 Once the tree is legal, every leaf buffer of the register tree and every clock gate on ``clk``
 is a group, and each group gets delay buffers at its input until its mean latency is near the
 latest group's (``flow/cts_balance.tcl``). Since the latest group sets the latency of all of
 them, two cases are mended first. A leaf buffer whose input arrives more than 50 ps after the
 median leaf input hangs on a distant tap through a chain of repair buffers, so it is fed again
-from the nearest tap of the last level, with a buffer every 60 um, and the chain is removed. In
+from the nearest tap of the last level, with a buffer every 80 um at most, and the chain is
+removed. In
 W2 four such leaves in the north strip above the third pool pair came in at 515 ps against a
 median of 363 ps and set the target at 563 ps, where the next group stood at 491 ps. Flops that
 hang directly on a trunk buffer, which also drives buffers, get a leaf buffer of their own and

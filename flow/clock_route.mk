@@ -23,9 +23,11 @@ export CTS_GATE_SLEW = 40
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP = 29
 # Leaves whose input arrives over 50 ps after the median are fed from the nearest last-level tap,
-# with a buffer every 60 um, the spacing of the builder's own repair buffers on W2's tree
+# with a buffer every 80 um at most. At 60 um, the spacing of the builder's own repair buffers on
+# W2's tree, the 12 leaves of the through-bus west stage on W8's tree got two buffers for their
+# 73 um, and they came in at 461 ps against a median of 381 ps and set the balance target
 export CTS_FEED_MARGIN = 50
-export CTS_FEED_SPAN = 60
+export CTS_FEED_SPAN = 80
 export NCS_SDC = $(NCS_ROOT)/constraints/ncs_func.sdc
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 50

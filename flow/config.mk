@@ -51,6 +51,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0.3
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/global_place_post.tcl
+# Through-bus repeaters: one BUFx6f a bit in each pool pair's channel, over five columns
+# (flow/bus_stages.tcl)
+export NCS_BUS_REPEATER = BUFx6f_ASAP7_75t_L
+export NCS_BUS_COLUMNS = 5
 export POST_RESIZE_TCL = $(NCS_ROOT)/flow/resize_post.tcl
 export NCS_PLACE_REPAIR_ITERATIONS = 4000
 export PRE_DETAIL_PLACE_TCL = $(NCS_ROOT)/flow/detail_place_pre.tcl
