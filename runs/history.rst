@@ -61,7 +61,14 @@ subtree below it removed, and give the copies' enables trees of their own, with 
 before the tree (commit 417afa5). The balance target falls from 531 to 467 ps, but a version-table
 row's enable has to cross the whole table to reach its copies. W6's global route, with the design
 repair alone, overflows by 3,738. Commit 46d8e6c registers the write stage's top entry, which
-started both of the largest failing groups.
+started both of the largest failing groups. W8 (``runs/route_w9.rst``) takes that RTL to global
+route: -97 ps at the end of the tree stage with hold met, and 748 overflow and -184 ps at global
+route. Setup repair at global route makes it worse there too (W9), and more congestion iterations
+remove the overflow only by detouring the clock trunks (W12, -686 ps). Most of the overflow lies
+over the third pool pair's channel, among the through-bus repeaters that the placement's repair
+put there, 5,475 in all, so commit 0c2ad61 has the flow place one repeater a bit in each channel.
+Three trials of moving the clock gates onto the register tree, for the reconvergence credit on
+their enables, raised the balance target instead (W10a to W10c).
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3

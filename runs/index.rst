@@ -630,11 +630,51 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_w7.rst``
    * - W8
      - commit 46d8e6c with the tree stage of commit 417afa5
-     - tree stage, running
-     - -35.5 placed (9 endpoints, ``rsp_valid``)
-     - -0.1 placed
+     - global route, stopped in hold repair
+     - -35.5 placed (9 endpoints, ``rsp_valid``), -97.0 at the end of the tree stage, -184.2 at global route before repair (4,344 endpoints)
+     - -0.1 placed, -36.7 at the end of the tree stage
+     - +9.7 ps after the tree (12,270 buffers); -55.1 ps at SS and -46.5 ps at FF at global route before repair
+     - 748 (layer M6 474, layer M4 250)
+     - not run
+     - not measured
+     - ``route_w7.rst``, ``route_w9.rst``
+   * - W9
+     - W8's tree, setup repair at global route bounded at 150 iterations
+     - global route, stopped after its setup repair
+     - -184.2 before repair, -245.5 after 150 iterations (between -180 and -281 on the way)
+     - -206.7 to -428.3 endpoint TNS
+     - not read
+     - 748, as W8
+     - not run
+     - not measured
+     - ``route_w9.rst``
+   * - W10a, W10b, W10c
+     - W8's placement; trials of clock gates on the register tree, stopped at the balance's first pass
+     - tree stage, balance
+     - not reached
+     - not reached
      - not reached
      - not reached
      - not run
      - not measured
-     - ``route_w7.rst``
+     - ``route_w9.rst`` (balance targets 663.8 and 622.2 ps against 506.5; W10c found no room)
+   * - W12
+     - W8's tree, 20 congestion iterations at global route instead of 5
+     - global route, before repair
+     - -686.1 before repair (9,517 endpoints), clock trunks detoured
+     - not summed
+     - -199.2 ps at SS and -188.4 ps at FF before repair
+     - 147 (layer M6 109, layer M4 36), 2.361 m of wire against 2.240 m
+     - not run
+     - not measured
+     - ``route_w9.rst``
+   * - W13
+     - W8's placement, the far leaves' feed at 80 um, stopped at the balance's first pass
+     - tree stage, balance
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not measured
+     - ``route_w9.rst`` (balance target 496.7 ps against 506.5)
