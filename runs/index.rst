@@ -668,6 +668,16 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - not measured
      - ``route_w9.rst``
+   * - W11
+     - commit 0c2ad61 (the through-bus repeaters placed by the flow, the far leaves' feed at 80 um)
+     - tree stage, running
+     - -35.5 placed (9 endpoints, ``rsp_valid``), -300.3 after the tree before repair
+     - -0.1 placed
+     - not reached
+     - 112 on the placed database with the clock nets left out (W8's: 99)
+     - not run
+     - not measured
+     - ``route_w9.rst``
    * - W13
      - W8's placement, the far leaves' feed at 80 um, stopped at the balance's first pass
      - tree stage, balance

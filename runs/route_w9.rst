@@ -165,7 +165,24 @@ balance's first pass) those leaves come in at about 487 ps, and the target falls
 by a clock gate of the pointer map's spare register; the first pass then adds 2,669 balance
 buffers against 3,148.
 
-W11 was in its placement when this record was written.
+W11's placement repair inserts 1,876 buffers in 880 nets against W8's 5,432 in 893, and the tree
+stage's design repair 2,017 in 1,199 nets against 3,526 in 1,994; 131,143 cells are placed against
+132,673, and the placed worst slack is the same (-35.5 ps on 9 endpoints at ``rsp_valid``). Its
+tree balances 1,627 groups to a target of 499.2 ps with 4,317 buffers (W8: 506.5 ps, 4,743).
+
+The overflow at the channel does not come down at placement, though. A global route of each
+placed database with the clock nets left out (five congestion iterations, the stage's layer
+settings) gives::
+
+                      overflow   over the third pair   wire      demand
+    W8's placement       99            82              1.973 m   2,988,610
+    W11's placement     112            95              1.895 m   2,859,287
+
+Traced as above, 108 of the 301 signals behind W11's overflow over the third pair are still bus
+bits. Each bit still has its repeater in that channel, and the bus still meets the channel's own
+wiring there. So the repeaters cost fewer cells and less wire, but the channel's overflow has
+another cause as well, which this run does not find. W11's tree stage and global route were
+running when this record was written.
 
 Not judged here
 ---------------

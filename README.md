@@ -39,7 +39,9 @@ hold met, and overflows by 748 at global route, where setup reads -184 ps before
 iterations took the overflow to 147 but setup to -686 ps, with the clock trunks detoured (W12). Most
 of the overflow lies over the third pool pair's channel, among the through-bus repeaters that the
 placement's repair put there, so commit 0c2ad61 places one repeater a bit in each pool channel
-itself (W11). D1 to D3 trace the loss at global route to
+itself. In W11 that saves 3,556 placement buffers and 4% of the wire, but a global route of the
+placed database still overflows over that channel (112 against W8's 99 without clocks). D1 to D3
+trace the loss at global route to
 clock trunks detoured on layer M6, gate-copy enables and long repeater chains
 (`runs/route_d.rst`). The path to here is told in `runs/history.rst`.
 
