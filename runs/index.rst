@@ -670,10 +670,10 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_w9.rst``
    * - W11
      - commit 0c2ad61 (the through-bus repeaters placed by the flow, the far leaves' feed at 80 um)
-     - tree stage, running
-     - -35.5 placed (9 endpoints, ``rsp_valid``), -300.3 after the tree before repair
-     - -0.1 placed
-     - not reached
+     - global route, running
+     - -35.5 placed (9 endpoints, ``rsp_valid``), -300.3 after the tree before repair, -96.5 at the end of the tree stage
+     - -0.1 placed, -37.3 at the end of the tree stage
+     - +9.9 ps after the tree (13,513 buffers)
      - 112 on the placed database with the clock nets left out (W8's: 99)
      - not run
      - not measured

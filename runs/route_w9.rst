@@ -181,8 +181,33 @@ settings) gives::
 Traced as above, 108 of the 301 signals behind W11's overflow over the third pair are still bus
 bits. Each bit still has its repeater in that channel, and the bus still meets the channel's own
 wiring there. So the repeaters cost fewer cells and less wire, but the channel's overflow has
-another cause as well, which this run does not find. W11's tree stage and global route were
-running when this record was written.
+another cause as well, which this run does not find.
+
+W11's tree stage, against W8's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS unless named
+     - W8
+     - W11
+   * - design repair before the tree
+     - 3,526 buffers in 1,994 nets
+     - 2,017 buffers in 1,199 nets
+   * - balance target; balance buffers
+     - 506.5 ps; 4,743
+     - 499.2 ps; 4,317
+   * - setup before repair; after 150 iterations
+     - -293.2 ps (5,273 endpoints); -97.3 ps (1,099)
+     - -300.3 ps (5,329 endpoints); -90.2 ps (981)
+   * - hold before repair; hold buffers
+     - -112.3 ps (6,084 endpoints); 12,270
+     - -89.2 ps (5,521 endpoints); 13,513
+   * - end of the tree stage: setup (ps), TNS (ns); hold (ps); cells
+     - -97.0, -36.7; +9.7; 155,561
+     - -96.5, -37.3; +9.9; 153,355
+
+W11's global route was running when this record was written.
 
 Not judged here
 ---------------
