@@ -3,7 +3,7 @@
 # every bit then crossed the die inside its input budget, through eight or nine repeaters. Each
 # flop of the west stage goes beside its thru_in pin and each flop of the east stage beside its
 # thru_out pin, with the port buffers, before the chains are stitched. The stage-to-stage wire
-# then has the whole cycle, and repair buffers it for slew only.
+# then has the whole cycle.
 source $::env(NCS_ROOT)/flow/scan.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -67,7 +67,8 @@ route. Setup repair at global route makes it worse there too (W9), and more cong
 remove the overflow only by detouring the clock trunks (W12, -686 ps). Most of the overflow lies
 over the third pool pair's channel, among the through-bus repeaters that the placement's repair
 put there, 5,475 in all, so commit 0c2ad61 has the flow place one repeater a bit in each channel.
-That saves cells and wire in W11 but leaves the overflow over the channel at placement as it was.
+That saves cells, wire and hold repair in W11 but leaves the overflow over the channel as it was
+(724 at global route).
 Three trials of moving the clock gates onto the register tree, for the reconvergence credit on
 their enables, raised the balance target instead (W10a to W10c).
 

@@ -670,11 +670,11 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - ``route_w9.rst``
    * - W11
      - commit 0c2ad61 (the through-bus repeaters placed by the flow, the far leaves' feed at 80 um)
-     - global route, running
-     - -35.5 placed (9 endpoints, ``rsp_valid``), -300.3 after the tree before repair, -96.5 at the end of the tree stage
+     - global route, hold repair running
+     - -35.5 placed (9 endpoints, ``rsp_valid``), -300.3 after the tree before repair, -96.5 at the end of the tree stage, -233.2 at global route before repair (5,138 endpoints)
      - -0.1 placed, -37.3 at the end of the tree stage
-     - +9.9 ps after the tree (13,513 buffers)
-     - 112 on the placed database with the clock nets left out (W8's: 99)
+     - +9.9 ps after the tree (13,513 buffers); -30.3 ps at SS and -22.6 ps at FF at global route before repair
+     - 724 (layer M6 487, layer M4 213), 2.129 m of wire; 112 on the placed database with the clock nets left out (W8's: 99)
      - not run
      - not measured
      - ``route_w9.rst``

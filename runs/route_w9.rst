@@ -207,10 +207,19 @@ W11's tree stage, against W8's:
      - -97.0, -36.7; +9.7; 155,561
      - -96.5, -37.3; +9.9; 153,355
 
-W11's global route was running when this record was written.
+W11's global route ends with 724 overflow (M6 487, M4 213, M2 20), against W8's 748, and the same
+tiles over the third pair hold 460 of the 703 in its congestion report (W8: 488 of 730). It has
+2.129 m of wire against 2.240 m. Before repair, hold reads
+-30.3 ps at SS and -22.6 ps at FF (24 and 293 endpoints) against W8's -55.1 and -46.5 ps, but
+setup reads -233.2 ps on 5,138 endpoints against -184.2 ps on 4,344. The version-table row enables
+improve (-169.8 ps against -184.2 ps), and the worst path is now inside the first pointer-map
+bank (``tag_kind_1[0]`` to ``tag_valid_1``, -233.2 ps), which W8 read at -176.1 ps for its group.
+That path was not traced further. So the bus's own repeaters cost fewer cells, less wire and less
+hold repair, and leave the overflow over the third pair's channel, and its cause, still open.
 
 Not judged here
 ---------------
 
 No detailed route and no sign-off check were run. W8's and W9's hold repair at global route was
-not run to its end; W4, W6 and W7 met hold there.
+not run to its end, and W11's was running when this record was written; W4, W6 and W7 met hold
+there.
