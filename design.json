@@ -89,7 +89,7 @@
   },
   "goal": {
     "figure": "bench_ctu_cycles",
-    "claimed": 13072
+    "claimed": 13071
   },
   "lineage": {
     "kind": "own",

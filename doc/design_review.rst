@@ -55,11 +55,11 @@ that covers each case. The protocol models are described in the protocol model d
      - ``nested`` (full nesting, commit and immediate reopen)
    * - R5
      - The advance waits for the last fold into the root, whose 512 pointer-map accesses push
-       the CTU to about 13,150 cycles against 13,072.
+       the CTU to about 13,150 cycles against 13,071.
      - high
      - The advance reads the bottom row and right column through handle 0, copies them into
        reserved slots, and cancels pending walks in its one-cycle clear.
-     - ``workload`` (``FIGURE ctu_cycles`` against 13,072); ``advance`` (with folds and
+     - ``workload`` (``FIGURE ctu_cycles`` against 13,071); ``advance`` (with folds and
        reclaims pending)
    * - R6
      - Back-pressure on ``rsp_ready`` stalls a resolved query before its pool read, so an

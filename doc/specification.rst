@@ -23,12 +23,12 @@ Cycle budget per CTU
 
 A 1080p frame is 30 x 17 = 510 CTUs of 64x64. Four cameras at 60 frames per second give
 122,400 CTUs per second, split over two pipes, so each scoreboard closes 61,200 CTUs per second.
-At 800 MHz that leaves 800e6 / 61,200 = 13,072 cycles per CTU. Mode decision issues about 13,000
-queries per CTU at one per cycle, so 72 cycles remain for pipeline latency, the advance and any
-stall. The advance takes 45 to 50 cycles (32 internal reads, six cycles of pipeline, the last
+At 800 MHz that leaves 800e6 / 61,200 = 13,071.9 cycles, so a CTU may take at most 13,071. Mode
+decision issues about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline
+latency, the advance and any stall. The advance takes 45 to 50 cycles (32 internal reads, six cycles of pipeline, the last
 copies and the one-cycle clear), and queries stop only during the advance, so the budget holds if
 writes, commands and background walks never stop the query port. The testbench's workload run
-measures the figure (``FIGURE ctu_cycles``) and the goal is 13,072. The margin is small: the
+measures the figure (``FIGURE ctu_cycles``) and the goal is 13,071. The margin is small: the
 workload run of the RTL at commit c931e79 gave 13,065 cycles, 63 to 65 of them stalled by
 the advance.
 

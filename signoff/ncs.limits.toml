@@ -87,10 +87,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Sustained load: one CTU at this scoreboard's share of four 1080p60 cameras
+# Sustained load: one CTU at this scoreboard's share of four 1080p60 cameras (800e6 / 61,200 = 13,071.9 cycles, rounded down)
 [[goal]]
 figure = "bench_ctu_cycles"
-max = 13072
+max = 13071
 
 # Outline at RTL freeze: 2:1, 52% starting utilisation of the frozen netlist, die 353.16 x 176.58 um
 [[goal]]

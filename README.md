@@ -68,7 +68,7 @@ closure runs after it.
 | size | at most 120,000 placed cells (synthesis plus a third), 12 SRAMs | 137,324 placed cells on E1 (116,569 at placement, M6) | S4 | open |
 | query latency | at most 7 cycles | 6 cycles | S4 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S4 | met |
-| CTU cycles | at most 13,072 | 13,052 | S4 | met |
+| CTU cycles | at most 13,071 | 13,052 | S4 | met |
 | testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8) | S4 | open on the release's final netlist |
 | coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S4 | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S4 | met |
