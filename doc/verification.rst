@@ -31,11 +31,14 @@ ordering          same-cycle rules, queries 0 to 4 cycles after a write, command
 nested            nested commits over three levels, abort after a child's commit, full nesting
                   with commit and reopen, an open that waits, writes during folds, both fold
                   directions, folds and a reclaim of slots at bank addresses of 128 and above
-                  beside a nearly full pool
+                  beside a nearly full pool, a write through the handle of a waiting open 0 to
+                  24 cycles after it, and a CTU of 13,000 queries one per cycle with every handle
+                  open and three reopens that wait, which must end within 13,071 cycles
 backpressure      ``rsp_ready`` low for 1 to 40 cycles under full traffic, ``lbo_ready`` bursts,
                   gaps on ``lbi_valid``
 advance           advance with folds and reclaims pending, transfers during and after it, an
-                  advance that waits for the bottom-row stream, back-to-back advances
+                  advance that waits for the bottom-row stream, back-to-back advances, an
+                  advance with three slots free and a write held at the port
 errors            every error case of the interface specification and the ``ERROR`` clears
 capacity          a full pool: ``wr_ready`` held with three slots free, the abort that frees it
 registers         the register map, reset values, unlisted addresses, counters
@@ -50,6 +53,24 @@ power_up          the register port's request state deposited as a write of 0 to
                   ``tb/ncs_tb_start_state.sv`` into the design
 random (2 seeds)  legal and illegal traffic with back-pressure and occasional resets
 ================  ============================================================================
+
+The ready rules include those of a write held behind a waiting open. The bench finds such a write
+from the ports: it goes through the handle of an open accepted in an earlier cycle, and
+``cmt_ready`` is still low in the next cycle. From that cycle on it requires ``qry_ready`` and
+``wr_ready`` low until ``cmt_ready`` rises, and ``wr_ready`` low in that cycle too. In the first
+cycle with ``lbi_ready`` high after an advance it requires ``wr_ready`` high.
+
+The register crossing has a bench of its own, ``tb/ncs_regs_tb.sv``, which drives ``ncs_regs``
+alone, because it must move the phase of ``reg_clk`` against ``clk`` and watch the read-data
+register behind ``core_rdata``. Each point writes 0 to ``CONTROL``, reads it back, and holds
+``rst_n`` low for two cycles from the first ``clk`` edge at least 17.5 ns after the read's
+acknowledge rose, or up to seven cycles later. We take the acknowledge that the port completes on
+from the level that its first synchroniser stage sampled, and fail the point if the read data is
+loaded or changes after that acknowledge rose and less than 1,250 ps after the port's capture
+edge. The sweep runs 400 points: ``reg_clk`` phases every 25 ps over a ``clk`` period, each with
+the eight reset starts. ``scripts/run_bench.sh`` builds it and runs it as ``regs_crossing``.
+Sign-off's bench command runs only the runs of ``ncs_tb`` listed in ``design.json``, so it does
+not run this one.
 
 The design review table names the run that covers each finding. On commit cbd48d1 all eleven runs
 pass and the workload closes a CTU in 13,052 cycles, with a query latency of 6 cycles and the

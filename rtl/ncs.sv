@@ -191,8 +191,7 @@ module ncs #(
     logic [9:0]   copy_slot;
     logic [255:0] copy_data;
     logic         advance_hold_next;
-    logic         query_hold_next;
-    logic         write_hold_next;
+    logic         write_held_next;
     logic         above_current;
     logic [32:0]  above_valid;
     logic         left_valid;
@@ -230,7 +229,7 @@ module ncs #(
         .rsp_mode          (rsp_mode),
         .rsp_border        (rsp_border),
         .advance_hold_next (advance_hold_next),
-        .open_hold_next    (query_hold_next),
+        .write_held_next   (write_held_next),
         .internal_valid    (internal_valid),
         .internal_position (internal_position),
         .internal_slot     (internal_slot),
@@ -385,8 +384,6 @@ module ncs #(
         .line_copy_count   (line_copy_count),
         .line_idle         (line_idle),
         .advance_hold_next (advance_hold_next),
-        .query_hold_next   (query_hold_next),
-        .write_hold_next   (write_hold_next),
         .open_handles      (open_handles),
         .walk_busy         (walk_busy),
         .advance_busy      (advance_busy),
@@ -412,7 +409,10 @@ module ncs #(
         .wr_mode           (wr_mode),
         .wr_border         (wr_border),
         .advance_hold_next (advance_hold_next),
-        .open_hold_next    (write_hold_next),
+        .advance_clear     (advance_clear),
+        .open_wait         (command_open_wait),
+        .open_handle       (command_handle),
+        .held_next         (write_held_next),
         .free_slots        (free_slots),
         .stage_valid       (write_stage_valid),
         .stage_handle      (write_stage_handle),

@@ -83,8 +83,6 @@ module ncs_commit #(
     input  logic [2:0]                        line_copy_count,
     input  logic                              line_idle,
     output logic                              advance_hold_next,
-    output logic                              query_hold_next,
-    output logic                              write_hold_next,
 
     // status and events
     output logic [4:0]                        open_handles,
@@ -220,12 +218,10 @@ module ncs_commit #(
 
     assign command_valid_next = accept || (command_valid && !command_done);
 
-    // A waiting open maps its handle to the parent's view, so queries stop only from the cycle
-    // after. Writes stop at once, because their stage 1 needs the new entry.
+    // A waiting open maps its handle to the parent's view, and the write unit holds a write
+    // through that handle until the open takes effect.
     assign command_open_wait = is_open && legal_open && !entry_available;
     assign advance_hold_next = (accept && cmt_op == OP_ADVANCE) || (is_advance && !advance_finish);
-    assign query_hold_next = is_open && !command_done;
-    assign write_hold_next = (accept && cmt_op == OP_OPEN && !entry_available) || (is_open && !command_done);
 
     assign event_command = accept;
 

@@ -26,7 +26,7 @@ module ncs_query #(
     output logic [127:0]                        rsp_border,
 
     input  logic                                advance_hold_next,
-    input  logic                                open_hold_next,
+    input  logic                                write_held_next,
 
     // internal queries of the advance
     input  logic                                internal_valid,
@@ -511,7 +511,7 @@ module ncs_query #(
             qry_ready_q <= 1'b1;
         end else begin
             outstanding <= outstanding_next;
-            qry_ready_q <= outstanding_next < 4'(PLACES) && !advance_hold_next && !open_hold_next;
+            qry_ready_q <= outstanding_next < 4'(PLACES) && !advance_hold_next && !write_held_next;
         end
     end
 

@@ -71,11 +71,14 @@ module ncs_regs_core #(
     logic [31:0]      rdata_q;
 
     // Request crossing
+    // The core reset leaves the request level and the acknowledge alone. Were an acknowledged
+    // access served again after a core reset, its read data would reload while the port might be
+    // capturing it on the acknowledge from before the reset.
     ncs_sync #(
         .WIDTH (1)
     ) u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (request),
         .q     (request_synced)
     );
@@ -94,17 +97,17 @@ module ncs_regs_core #(
     );
 
     // Handshake
-    // A reset here drops the acknowledge level, and a request still raised is served again
+    // The acknowledge falls only with the request, so an access is performed once, whatever
+    // the core resets do. After power-up it clears once the port's reset has cleared the request.
     assign capture = request_synced & port_running & ~access_q & ~ack_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             access_q <= 1'b0;
-            ack_q <= 1'b0;
         end else begin
             access_q <= capture;
-            ack_q <= access_q | (ack_q & request_synced);
         end
+        ack_q <= access_q | (ack_q & request_synced);
     end
 
     // Request capture

@@ -306,9 +306,7 @@ module ncs_version_table #(
 
     always_comb begin
         for (int h = 0; h < VERSIONS; h++) begin
-            for (int e = 0; e < ENTRIES; e++) begin
-                kept_entry[h][e] = top_kept[h] == EW'(e);
-            end
+            kept_entry[h] = ENTRIES'(1) << top_kept[h];
             open_after[h] = advance_clear ? h == 0 : open_next[h];
         end
         for (int e = 0; e < ENTRIES; e++) begin

@@ -23,7 +23,10 @@ module ncs_write #(
     input  logic [127:0]                        wr_border,
 
     input  logic                                advance_hold_next,
-    input  logic                                open_hold_next,
+    input  logic                                advance_clear,
+    input  logic                                open_wait,
+    input  logic [4:0]                          open_handle,
+    output logic                                held_next,
     input  logic [10:0]                         free_slots,
 
     // version table, stage 1
@@ -93,13 +96,28 @@ module ncs_write #(
     assign accept = wr_valid && wr_ready_q && rst_n;
     assign event_write = accept;
 
+    // A write through the handle of an open that waits for a free entry stays in the input
+    // register until the open takes effect. Both ports close meanwhile, so that no later write
+    // overtakes it and every later query sees it.
+    logic held_q;
+
+    assign held_next = open_wait && ((accept && wr_ver == open_handle) || held_q);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_q <= 1'b0;
+        end else begin
+            held_q <= held_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_pos <= '0;
             input_ver <= '0;
         end else begin
-            input_valid <= accept;
+            input_valid <= accept || held_q;
             if (accept) begin
                 input_pos <= wr_pos;
                 input_ver <= wr_ver;
@@ -133,14 +151,14 @@ module ncs_write #(
     logic legal;
     logic push_write;
 
-    assign stage_valid = input_valid && !input_pos[8];
+    assign stage_valid = input_valid && !held_q && !input_pos[8];
     assign stage_handle = input_ver;
     assign stage_unit = input_pos[7:0];
 
     assign legal = stage_valid && stage_open;
     assign push_write = legal;
     assign take = legal && !stage_known;
-    assign error_write = input_valid && !legal;
+    assign error_write = input_valid && !held_q && !legal;
 
 
     // queue places
@@ -271,7 +289,8 @@ module ncs_write #(
     assign pool_slot = place_slot[head];
     assign pool_data = queue_data[head];
 
-    // one write every other cycle, and only with room in the queue and four free slots
+    // one write every other cycle, and only with room in the queue and four free slots (the
+    // clearing cycle of an advance frees them all)
     logic room;
     logic slots_ok;
 
@@ -281,13 +300,13 @@ module ncs_write #(
 
     assign four_free = free_slots >= 11'd4;
     assign five_free = free_slots >= 11'd5;
-    assign slots_ok = take ? five_free : four_free;
+    assign slots_ok = advance_clear || (take ? five_free : four_free);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wr_ready_q <= 1'b1;
         end else begin
-            wr_ready_q <= !accept && !advance_hold_next && !open_hold_next && room && slots_ok;
+            wr_ready_q <= !accept && !held_q && !advance_hold_next && room && slots_ok;
         end
     end
 

@@ -36,8 +36,9 @@ step flow make VARIANT=ci gplace
 step floorplan make VARIANT=ci check-floorplan test-check-floorplan
 step early make VARIANT=ci early
 step grade make VARIANT=ci check-grade test-check-grade
-# The power-up run needs the start-state deposit, which only the project's own bench build has
-step power_up scripts/run_bench.sh test=power_up
+# The power-up run needs the start-state deposit, which only the project's own bench build has, and
+# the register crossing's sweep has a bench of its own; sign-off's bench runs neither
+step own_bench scripts/run_bench.sh test=power_up test=regs_crossing
 wait $function_job
 
 steps=7

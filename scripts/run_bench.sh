@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench with Verilator and runs every test.
+# Builds the testbenches with Verilator and runs every test.
 # Usage: scripts/run_bench.sh [--no-build] [--build DIR] [test=NAME ...]
 set -uo pipefail
 
@@ -25,6 +25,10 @@ runs=(
   "+test=random +seed=2"
 )
 period_ns=1.25
+
+# The register crossing's own bench drives ncs_regs alone, because it moves reg_clk's phase
+# against clk and watches the read-data register inside the block. Sign-off's bench cannot run it.
+regs_run="regs_crossing"
 
 build_bench=1
 selected=()
@@ -64,17 +68,34 @@ if [ "$build_bench" = 1 ]; then
     echo "run_bench: build failed (log in $build/logs/build.log)" >&2
     exit 1
   fi
+  if ! verilator --binary --timing -j 4 --top-module ncs_regs_tb -Wno-fatal -Wno-lint -Wno-style \
+      tb/ncs_regs_tb.sv rtl/ncs_regs.sv rtl/ncs_regs_core.sv rtl/ncs_regs_port.sv rtl/ncs_sync.sv \
+      rtl/ncs_clock_gate.sv sim/ICGx1_ASAP7_75t_R.v --x-initial unique --x-assign unique \
+      --Mdir "$build/regs_obj" -o ncs_regs_tb > "$build/logs/build_regs.log" 2>&1; then
+    tail -n 30 "$build/logs/build_regs.log"
+    echo "run_bench: build of the register crossing's bench failed (log in $build/logs/build_regs.log)" >&2
+    exit 1
+  fi
 fi
 
-if [ ! -x "$build/obj/ncs_tb" ]; then
-  echo "run_bench: no bench binary in $build/obj" >&2
-  exit 1
-fi
+for binary in "$build/obj/ncs_tb" "$build/regs_obj/ncs_regs_tb"; do
+  if [ ! -x "$binary" ]; then
+    echo "run_bench: no bench binary $binary" >&2
+    exit 1
+  fi
+done
 
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+for run in "${runs[@]}" "$regs_run"; do
+  if [ "$run" = "$regs_run" ]; then
+    name="test=$regs_run"
+    command=("$build/regs_obj/ncs_regs_tb")
+  else
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    read -ra plusargs <<< "$run"
+    command=("$build/obj/ncs_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period_ns" +start_state)
+  fi
   if [ ${#selected[@]} -gt 0 ]; then
     keep=0
     for choice in "${selected[@]}"; do
@@ -84,8 +105,7 @@ for run in "${runs[@]}"; do
   fi
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  timeout 120 "$build/obj/ncs_tb" +verilator+seed+1 $run "+period_ns=$period_ns" +start_state > "$log" 2>&1
+  timeout 120 "${command[@]}" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -95,7 +115,8 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-28s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-28s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" \
+    "$(grep -h '^FIGURE\|^regs crossing: [0-9]' "$log" | tr '\n' ' ')"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'run_bench: %d failed, %.1f s in all\n' "$failed" "$total"

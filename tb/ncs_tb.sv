@@ -161,6 +161,13 @@ module ncs_tb;
   longint     reset_end_cycle = -1;
   bit         open_waiting = 0;
   longint     open_accept = 0;
+  int         open_ver = 0;
+
+  // a write through the handle of a waiting open, held until the open takes effect
+  bit         held_candidate = 0;
+  bit         write_held = 0;
+  longint     held_write_accept = 0;
+  longint     held_writes = 0;
 
   // acceptance cycles, for the directed cases that need exact offsets
   longint     qry_accepts[$];
@@ -195,7 +202,7 @@ module ncs_tb;
 
   // Cycles in which a query waited, by cause
   longint     stall_advance = 0;
-  longint     stall_open = 0;
+  longint     stall_held = 0;
   longint     stall_response = 0;
   longint     stall_other = 0;
   longint     stall_command_busy = 0;
@@ -258,6 +265,8 @@ module ncs_tb;
       lbo_last_payload = '0;
       advance_accepts.delete();
       open_waiting = 0;
+      held_candidate = 0;
+      write_held = 0;
       reset_run++;
       since_reset = 0;
       ctu_waiting_first = 1;
@@ -288,8 +297,8 @@ module ncs_tb;
     if (qry_valid && !qry_ready) begin
       if (advance_accepts.size() > 0)
         stall_advance++;
-      else if (open_waiting && cycle >= open_accept + 2)
-        stall_open++;
+      else if (write_held)
+        stall_held++;
       else if (rsp_ready_high_run < 16)
         stall_response++;
       else begin
@@ -323,8 +332,8 @@ module ncs_tb;
           if (cycle - ctu_first_query > worst_ctu_cycles)
             worst_ctu_cycles = cycle - ctu_first_query;
           $display("ctu %0d: %0d cycles from first query to first query", ctu_measured, cycle - ctu_first_query);
-          $display("  query stall cycles so far: advance %0d, open waiting %0d, other %0d",
-                   stall_advance, stall_open, stall_other);
+          $display("  query stall cycles so far: advance %0d, held write %0d, other %0d",
+                   stall_advance, stall_held, stall_other);
         end
         ctu_first_query = cycle;
         ctu_waiting_first = 0;
@@ -337,6 +346,7 @@ module ncs_tb;
       if (free_history[(cycle - 3) & 7] < 4)
         fail($sformatf("write accepted while only %0d slots were free three cycles earlier",
                        free_history[(cycle - 3) & 7]));
+      held_candidate = open_waiting && wr_ver == open_ver && cycle > open_accept;
       model.write(wr_pos, wr_ver, {wr_border, wr_mode}, error);
       if (error)
         regs.error_event(ERR_WRITE);
@@ -379,6 +389,7 @@ module ncs_tb;
       if (cmt_op == OP_OPEN) begin
         open_waiting = 1;
         open_accept = cycle;
+        open_ver = cmt_ver;
       end
     end
 
@@ -406,21 +417,38 @@ module ncs_tb;
     if (cmt_ready && last_cmt_accept == cycle - 1)
       fail("cmt_ready high in the cycle after an accepted command");
 
+    // A write through the handle of an open that has not taken effect by the end of the write's
+    // cycle is held. The ports stay closed until the open takes effect, and wr_ready one cycle more.
+    if (held_candidate && last_wr_accept == cycle - 1 && !cmt_ready) begin
+      write_held = 1;
+      held_write_accept = cycle - 1;
+      held_writes++;
+    end
+    held_candidate = 0;
+    if (write_held) begin
+      if (!cmt_ready && (qry_ready || wr_ready))
+        fail($sformatf("qry_ready %b wr_ready %b while the write of cycle %0d waits for the open of cycle %0d",
+                       qry_ready, wr_ready, held_write_accept, open_accept));
+      if (cmt_ready) begin
+        if (wr_ready)
+          fail($sformatf("wr_ready high in the cycle after the open of cycle %0d took effect, with the write of cycle %0d held",
+                         open_accept, held_write_accept));
+        write_held = 0;
+      end
+    end
+
     if (cmt_ready)
       open_waiting = 0;
 
-    // an open that waits for a free entry holds the query and write ports
-    if (open_waiting && cycle >= open_accept + 2 && (qry_ready || wr_ready))
-      fail($sformatf("qry_ready %b wr_ready %b while the open of cycle %0d waits in the command register",
-                     qry_ready, wr_ready, open_accept));
-
-    // advance: from the cycle after acceptance until done
+    // advance: from the cycle after acceptance until done, and the write port opens with the others
     if (advancing && advance_accepts[0] < cycle) begin
       if (lbi_ready || qry_ready || wr_ready) begin
         if (qry_ready && !lbi_ready)
           fail("qry_ready high during an advance");
         if (wr_ready && !lbi_ready)
           fail("wr_ready high during an advance");
+        if (lbi_ready && !wr_ready)
+          fail("wr_ready low in the first cycle after an advance, with lbi_ready high");
         if (lbo_expect_count() > 16)
           fail($sformatf("advance done while %0d units of the previous bottom row were still unsent",
                          lbo_expect_count() - 16));
@@ -444,8 +472,8 @@ module ncs_tb;
       rsp_ready_high_run = 0;
     if (!qry_ready && rsp_ready_high_run >= 16 && since_reset > 2
         && !(advance_accepts.size() > 0)
-        && !(open_waiting && cycle >= open_accept + 2))
-      fail("qry_ready low although responses have been taken for 16 cycles and no advance or open is waiting");
+        && !write_held)
+      fail("qry_ready low although responses have been taken for 16 cycles and no advance is running or write held");
   endfunction
 
   function automatic int lbo_expect_count();
@@ -737,8 +765,8 @@ module ncs_tb;
 
   // Run control
   function automatic void finish_run();
-    $display("query stall cycles: advance %0d, open waiting %0d, response back-pressure %0d, other %0d (%0d of them with cmt_ready low)",
-             stall_advance, stall_open, stall_response, stall_other, stall_command_busy);
+    $display("query stall cycles: advance %0d, held write %0d, response back-pressure %0d, other %0d (%0d of them with cmt_ready low)",
+             stall_advance, stall_held, stall_response, stall_other, stall_command_busy);
     $display("queries %0d, writes %0d, commands %0d, line-buffer loads %0d, responses %0d, bottom-row units %0d, register accesses %0d",
              queries_total, writes_total, commands_total, lbi_total, responses, lbo_transfers, register_acks);
     if (failures == 0 && rsp_expect.size() != 0)

@@ -194,7 +194,7 @@
   // further, and all but the best of a parent's candidates are aborted before
   // the best is committed.
 
-  int gen_mode = 0;                 // 1 search workload, 2 random mix
+  int gen_mode = 0;                 // 1 search workload, 2 random mix, 3 query stream
   int ctu_query_target = 13000;
   int ctu_count_target = 3;
   int command_interval = 14;
@@ -359,10 +359,28 @@
     end
   endfunction
 
+  // Query stream: random inside units through random open handles, with the advance offered
+  // beside the last query of the CTU and the queries after it through the root
+  int stream_presented = 0;
+  int stream_target = 13000;
+  int stream_tail = 8;
+
+  function automatic void generate_stream_query();
+    int ver = stream_presented < stream_target ? random_open() : 0;
+    if (stream_presented >= stream_target + stream_tail)
+      return;
+    qry_fifo.push_back('{0, $urandom_range(255), ver});
+    stream_presented++;
+    if (stream_presented == stream_target)
+      cmt_fifo.push_back('{0, OP_ADVANCE, 0, 0});
+  endfunction
+
   function automatic void generate_query();
     int pos;
     int ver;
-    if (gen_mode == 1) begin
+    if (gen_mode == 3) begin
+      generate_stream_query();
+    end else if (gen_mode == 1) begin
       if (ctus_started > ctu_count_target)
         return;
       if (ctu_presented >= ctu_query_target)

@@ -1089,6 +1089,157 @@
     status_idle_check();
   endtask
 
+  // Every handle open under the root, so that one entry is spare. Handle 1 holds many units, so
+  // that its reclaim is long. After the abort of handle 1, its reopen takes the spare entry, and
+  // the reopen of handle 2 after its abort must wait for the end of that reclaim.
+  task automatic open_all_under_root(int units_first);
+    fresh_ctu();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, 0);
+    settle();
+    for (int v = 0; v < units_first; v++)
+      void'(push_write(v, 1));
+    for (int h = 2; h <= 3; h++)
+      for (int i = 0; i < 20; i++)
+        void'(push_write(unit_in_rows(0), h));
+    settle();
+  endtask
+
+  // Counts the cycles that the last accepted open spent in the command register after the cycle
+  // in which an open with a free entry takes effect
+  task automatic open_wait_length(int opens, output int waited);
+    waited = 0;
+    while (cmt_accepts.size() < opens)
+      tick();
+    tick();
+    while (!cmt_ready && waited < 2000) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  // A write through the handle of a waiting open is held until the open takes effect, and a query
+  // through the handle then sees it. Writes through handle 3, one every other cycle, go first, so
+  // that the write through handle 2 comes d cycles after the open, and all of them must be
+  // accepted while the open waits. With d = 0 the write and the open are accepted together and
+  // the write is dropped. Queries stream through handle 3 in the other rows, and the readies are
+  // held to their rule by the cycle checks.
+  task automatic case_write_behind_waiting_open();
+    int offsets[6] = '{0, 1, 2, 5, 12, 24};
+    int u;
+    int leading;
+    int waited;
+    longint held_before;
+    foreach (offsets[k]) begin
+      int d = offsets[k];
+      open_all_under_root(200);
+      push_command(OP_ABORT, 1);
+      push_command(OP_OPEN, 1, 0);
+      push_command(OP_ABORT, 2);
+      settle();
+
+      u = unit_in_rows(1);
+      leading = d / 2;
+      clear_accepts();
+      held_before = held_writes;
+      push_command(OP_OPEN, 2, 0);
+      for (int i = 0; i < leading; i++)
+        void'(push_write(unit_in_rows(0), 3, i == 0 ? d % 2 : 0));
+      void'(push_write(u, 2, leading == 0 ? d : 0));
+      for (int i = 0; i < 4; i++)
+        void'(push_write(unit_in_rows(0), 3));
+      for (int i = 0; i < 80; i++)
+        push_query(i % 4 == 3 ? u : unit_in_rows(1), i % 4 == 3 ? 2 : 3);
+      open_wait_length(1, waited);
+      settle();
+
+      $display("nested: write through a waiting open %0d cycles after it, the open waited %0d cycles", d, waited);
+      if (waited == 0)
+        fail($sformatf("write %0d cycles after a waiting open: the open found a free entry", d));
+      if (d == 0 && wr_accepts[0] != cmt_accepts[0])
+        fail("the write through handle 2 and its open were not accepted together");
+      for (int i = 0; i <= leading; i++)
+        if (wr_accepts[i] >= cmt_accepts[0] + 2 + waited)
+          fail($sformatf("write %0d of %0d, offered %0d cycles after the open of cycle %0d, was accepted in cycle %0d, after the open took effect",
+                         i + 1, leading + 1, d - 2 * (leading - i), cmt_accepts[0], wr_accepts[i]));
+      if (d > 0 && held_writes != held_before + 1)
+        fail($sformatf("the write through handle 2, %0d cycles after its open, was not held by the waiting open", d));
+      push_query(u, 2);
+      push_query(u, 0);
+      settle();
+      if (d == 0) begin
+        reg_check('h8);
+        reg_write('h8, 'h3F);
+      end
+      status_idle_check();
+    end
+  endtask
+
+  // Query rate while opens wait: the CTU of the query stream must end within the cycle budget.
+  // Every handle holds about 860 / 12 units. After the 2,000th, 5,000th and 8,000th queries two
+  // handles are aborted and reopened, the second reopen waits for the first one's reclaim, and
+  // the advance comes with the 13,000th query. The CTU runs from its first query to the first
+  // query after the advance.
+  task automatic case_waiting_open_rate();
+    int marks[3] = '{2000, 5000, 8000};
+    int units = 860 / versions + 1;
+    int waited;
+    longint ctu_cycles;
+    longint errors_before = query_errors;
+
+    fresh_ctu();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, 0);
+    settle();
+    for (int h = 0; h < versions; h++) begin
+      int picked[$];
+      while (picked.size() < units) begin
+        int v = $urandom_range(255);
+        if (!(v inside {picked}))
+          picked.push_back(v);
+      end
+      foreach (picked[i])
+        void'(push_write(picked[i], h));
+    end
+    settle();
+    tick(200);
+
+    clear_accepts();
+    stream_presented = 0;
+    stream_target = 13000;
+    gen_mode = 3;
+    qry_auto = 1;
+    foreach (marks[k]) begin
+      while (qry_accepts.size() < marks[k])
+        tick();
+      push_command(OP_ABORT, 1 + 2 * k);
+      push_command(OP_OPEN, 1 + 2 * k, 0);
+      push_command(OP_ABORT, 2 + 2 * k);
+      push_command(OP_OPEN, 2 + 2 * k, 0);
+      open_wait_length(4 * k + 4, waited);
+      $display("nested: query stream, the reopen of handle %0d after the %0dth query waited %0d cycles",
+               2 + 2 * k, marks[k], waited);
+      if (waited == 0)
+        fail($sformatf("query stream: the reopen of handle %0d found a free entry", 2 + 2 * k));
+    end
+    while (qry_accepts.size() <= stream_target)
+      tick();
+    stop_generators();
+    gen_mode = 0;
+    settle();
+
+    ctu_cycles = qry_accepts[stream_target] - qry_accepts[0];
+    $display("nested: query stream with waiting opens, %0d cycles from the first query of the CTU to the first after its advance (at most 13071)",
+             ctu_cycles);
+    if (cmt_accepts.size() != 13 || cmt_accepts[12] != qry_accepts[stream_target - 1])
+      fail("query stream: the advance was not accepted with the last query of the CTU");
+    if (ctu_cycles > 13071)
+      fail($sformatf("query stream with waiting opens: the CTU took %0d cycles, more than 13071", ctu_cycles));
+    if (query_errors != errors_before)
+      fail($sformatf("query stream: %0d queries through handles that were not open", query_errors - errors_before));
+    status_idle_check();
+  endtask
+
   task automatic test_nested();
     int u;
     int waits = 0;
@@ -1326,6 +1477,8 @@
     case_fold_end_with_queued_write();
     status_idle_check();
     upper_slot_walks();
+    case_write_behind_waiting_open();
+    case_waiting_open_rate();
   endtask
 
   // Advance with folds and reclaims pending (R5), and the ports during it
@@ -1419,6 +1572,46 @@
     status_idle_check();
 
     case_transfers_behind_advance();
+    status_idle_check();
+    case_advance_with_full_pool();
+  endtask
+
+  // The clearing cycle of an advance frees every slot, so the write port opens with the others,
+  // even when the advance came with three slots free and a write held at the port
+  task automatic case_advance_with_full_pool();
+    longint stalled = 0;
+    fresh_ctu();
+    for (int h = 1; h <= 3; h++)
+      command(OP_OPEN, h, 0);
+    for (int v = 0; v < 256; v++)
+      for (int h = 0; h <= 3; h++)
+        void'(push_write(v, h));
+    while (stalled < 100) begin
+      tick();
+      if (wr_valid && !wr_ready)
+        stalled++;
+      else
+        stalled = 0;
+      if (wr_fifo.size() == 0 && !wr_valid) begin
+        fail("advance with a full pool: the write port took more writes than the pool holds");
+        break;
+      end
+    end
+    if (model.free_slots() != 3)
+      fail($sformatf("advance with a full pool: the write port held with %0d slots free, expected 3", model.free_slots()));
+    wr_fifo.delete();
+
+    clear_accepts();
+    push_command(OP_ADVANCE, 0);
+    while (cmt_accepts.size() == 0 || !lbi_ready)
+      tick();
+    $display("advance: ports after an advance with 3 slots free, lbi %b qry %b cmt %b wr %b, %0d cycles after it",
+             lbi_ready, qry_ready, cmt_ready, wr_ready, cycle - cmt_accepts[0]);
+    if (!(qry_ready && cmt_ready && wr_ready))
+      fail($sformatf("first cycle after an advance with 3 slots free: qry_ready %b cmt_ready %b wr_ready %b with lbi_ready high",
+                     qry_ready, cmt_ready, wr_ready));
+    settle();
+    query_all(0, 0);
     status_idle_check();
   endtask
 
