@@ -116,8 +116,8 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/ncs_func
   flow/config.mk flow/clock_route.mk flow/rc.tcl flow/cts_pre.tcl flow/cts_gate_copies.tcl flow/cts_post.tcl flow/cts_balance.tcl \
   flow/pool_gaps.tcl \
   flow/scan.tcl flow/scan_restitch.tcl
-GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/clock_route.mk flow/route.mk flow/rc.tcl \
-  flow/global_route_pre.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc constraints/ncs_grade.tcl flow/config.mk flow/clock_route.mk \
+  flow/route.mk flow/rc.tcl flow/global_route_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/clock_route.mk flow/route.mk flow/rc.tcl
 FINAL_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/clock_route.mk flow/route.mk flow/rc.tcl
 

@@ -28,13 +28,25 @@ namespace eval ::ncs_grade {
   # Aging at the slow corner
   # Late cell delays on data and clock paths get 4% on top of the plain on-chip variation (5%, and
   # 10% on the typical-only SRAMs). A library cell's own derate replaces the global one, so the
-  # SRAMs get theirs again, wherever their Liberty is loaded. Hold corners keep the plain derates.
+  # SRAMs get theirs again, wherever their Liberty is loaded. Setup takes the aging and hold does
+  # not. The late derate also lengthens the capture clock of a hold check, so a session that
+  # times or repairs hold at the slow corner calls "::ncs_grade::aging 0" first and
+  # "::ncs_grade::aging 1" after.
   variable aging 1.04
-  if {$role eq "slow"} {
-    set_timing_derate -late -cell_delay [expr {1.05 * $aging}]
-    variable srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
+
+  proc aging {on} {
+    variable role
+    variable aging
+    if {$role ne "slow"} {
+      return
+    }
+    set factor [expr {$on ? $aging : 1.0}]
+    set_timing_derate -late -cell_delay [expr {1.05 * $factor}]
+    set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
     if {[llength $srams]} {
-      set_timing_derate -late -cell_delay [expr {1.10 * $aging}] $srams
+      set_timing_derate -late -cell_delay [expr {1.10 * $factor}] $srams
     }
   }
+
+  aging 1
 }

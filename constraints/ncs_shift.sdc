@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Held high for the whole shift, which selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Left free, so that its paths to the scan flops and clock gates are timed here against its 4 ns
+# input budget below. It is high for the whole shift, where it selects every flop's scan input and
+# opens every clock gate.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -140,11 +140,15 @@ source $::env(NCS_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper -setup -max_iterations $::env(NCS_SETUP_REPAIR_ITERATIONS)
+
+# Hold without the aging derate
+::ncs_grade::aging 0
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
 report_worst_slack -min
-report_tns -max
 report_tns -min
+::ncs_grade::aging 1
+report_worst_slack -max
+report_tns -max
