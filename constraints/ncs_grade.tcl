@@ -26,20 +26,19 @@ namespace eval ::ncs_grade {
   set_max_transition -clock_path 45 [all_clocks]
 
   # Aging at the slow corner
-  # Late cell delays on data paths get 4% on top of the plain on-chip variation (5%, and 10% on
-  # the typical-only SRAMs). The clock paths keep the plain derate, because in a session that
-  # times both checks the late clock derate also lengthens the capture clock of every hold check,
-  # and hold is timed without aging. Aging slows the launch and capture clocks of a setup check
-  # alike, so leaving it off both moves setup slack by 4% of their difference only. A library
-  # cell's own derate replaces the global one, so the SRAMs get theirs again, wherever their
-  # Liberty is loaded.
+  # Late cell delays on data and clock paths get 4% on top of the plain on-chip variation (5%, and
+  # 10% on the typical-only SRAMs). One session times setup and hold together, so the late clock
+  # derate also lengthens the capture clock of every hold check at this corner. Hold at the slow
+  # corner is therefore timed, and repaired by the flow, under a condition stricter than the
+  # specification's, which asks for hold without aging. A library cell's own derate replaces the
+  # global one, so the SRAMs get theirs again, wherever their Liberty is loaded.
   variable aging 1.04
 
   if {$role eq "slow"} {
-    set_timing_derate -late -data -cell_delay [expr {1.05 * $aging}]
+    set_timing_derate -late -cell_delay [expr {1.05 * $aging}]
     set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
     if {[llength $srams]} {
-      set_timing_derate -late -data -cell_delay [expr {1.10 * $aging}] $srams
+      set_timing_derate -late -cell_delay [expr {1.10 * $aging}] $srams
     }
   }
 }

@@ -234,12 +234,13 @@ Automotive grade at chip level
 
 The grade is applied by ``constraints/ncs_grade.tcl`` over the kit's values, and it only tightens
 them. It sets a maximum transition of 70 ps on the design and of 45 ps on the clock paths of every
-clock, and at the slow corner it adds 4% for aging to the late cell derate on data paths. That
-makes the global late data derate 1.092 and the SRAMs' own 1.144. The clock paths keep the plain
-1.05 and 1.10, because a timer that checks setup and hold in one session, as the sign-off command
-and the flow do, takes the late clock derate for the capture clock of every hold check, and hold is
-timed without the aging at every corner. Aging slows the launch and capture clocks of a setup check
-alike, so leaving it off both changes setup slack by 4% of their difference only.
+clock, and at the slow corner it adds 4% for aging to the late cell derate on data and clock paths.
+That makes the global late derate 1.092 and the SRAMs' own 1.144. A timer that checks setup and
+hold in one session, as the sign-off command and the flow do, also takes the late clock derate for
+the capture clock of every hold check, so hold at the slow corner is timed and repaired with the
+aging on its capture clock. That is stricter than the specification's hold without aging. Hold at
+the fast corner has no aging. A chip that times hold at the slow corner exactly as specified does so
+in a session of its own with ``SIGNOFF_ROLE`` set to ``typical``, in which the script adds no aging.
 
 The chip's SDC sources the script last, after its clocks and its plain on-chip variation (5% on
 cells and nets, 10% on typical-only macros), as the block's two SDCs do::
@@ -262,14 +263,13 @@ on its own (another typical-only macro, for example) needs the 4% added in the c
 the chip times the block through a timing model that already contains the aging, the model's arcs
 must not get it a second time.
 
-``make check-grade`` runs ``scripts/check_grade.tcl`` in ``sta`` with the kit's slow-corner
-Liberty, once per mode. It reads the mode's SDC without the grade to get the plain derates, applies
-the grade, and fails when a derate comes out looser than the plain one, when a late data cell
-derate gains less than the 4%, when a late clock cell derate differs from the plain one, or when a
-transition limit is above the kit's own (the tightest is the SRAMs' 227 ps) or above the SDC's.
-``make test-check-grade`` shows it failing on a grade that gives the SRAMs the global late factor
-(``tests/cases/check_grade_bad``) and on one that ages the clock paths too
-(``tests/cases/check_grade_clock_aged``).
+``make check-grade`` runs ``scripts/check_grade.tcl`` in ``sta`` with the kit's slow-corner Liberty,
+once per mode. It reads the mode's SDC without the grade to get the plain derates, applies the
+grade, and fails when a derate comes out looser than the plain one, when a late cell derate on data
+or clock paths gains less than the 4%, or when a transition limit is above the kit's own (the
+tightest is the SRAMs' 227 ps) or above the SDC's. ``make test-check-grade`` shows it failing on a
+grade that gives the SRAMs the global late factor (``tests/cases/check_grade_bad``) and on one that
+leaves the aging off the clock paths (``tests/cases/check_grade_clock_plain``).
 
 Hand-off views
 --------------

@@ -20,14 +20,14 @@ check-grade: $(GRADE_NETLIST)
 	exit $$status
 
 # The check must fail on a grade that gives the SRAMs the global late factor, below their own, and
-# on one that ages the clock paths too, each made from the grade script at test time
+# on one that leaves the aging off the clock paths, each made from the grade script at test time
 test-check-grade: $(GRADE_NETLIST)
 	@mkdir -p $(SCRIPTS_OUT)/tests
 	sed -f tests/cases/check_grade_bad/loosen.sed constraints/ncs_grade.tcl > $(SCRIPTS_OUT)/tests/check_grade_bad.tcl
-	sed -f tests/cases/check_grade_clock_aged/aged.sed constraints/ncs_grade.tcl > $(SCRIPTS_OUT)/tests/check_grade_clock_aged.tcl
-	@for case in bad clock_aged; do \
+	sed -f tests/cases/check_grade_clock_plain/plain.sed constraints/ncs_grade.tcl > $(SCRIPTS_OUT)/tests/check_grade_clock_plain.tcl
+	@for case in bad clock_plain; do \
 	  if cmp -s constraints/ncs_grade.tcl $(SCRIPTS_OUT)/tests/check_grade_$$case.tcl; then \
 	    echo "the edit of check_grade_$$case changed nothing in the grade script"; exit 1; fi; \
 	done
 	$(call expect_failure,check_grade_bad,$(call grade_check,func,$(SCRIPTS_OUT)/tests/check_grade_bad.tcl))
-	$(call expect_failure,check_grade_clock_aged,$(call grade_check,func,$(SCRIPTS_OUT)/tests/check_grade_clock_aged.tcl))
+	$(call expect_failure,check_grade_clock_plain,$(call grade_check,func,$(SCRIPTS_OUT)/tests/check_grade_clock_plain.tcl))

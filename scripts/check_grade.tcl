@@ -189,22 +189,18 @@ if {![dict size $looser]} {
 }
 
 # Aging
-# Late cell delays on data paths get at least the 4% over their plain derate, and those on clock
-# paths none, since the late clock derate is also the capture clock of every hold check
+# Late cell delays on data and clock paths get at least the 4% over their plain derate, because a
+# setup check's launch clock takes the late clock derate
 set short 0
 set aged {}
 foreach object $objects {
   if {[string match "net *" $object]} continue
   set found {}
-  set clock_aged {}
-  foreach edge {rise fall} {
-    set plain [factor $plain_derates $object cell_delay data $edge max]
-    set graded [factor $graded_derates $object cell_delay data $edge max]
-    lappend found [list [expr {$graded / $plain}] data $edge $plain $graded]
-    set plain_clock [factor $plain_derates $object cell_delay clk $edge max]
-    set graded_clock [factor $graded_derates $object cell_delay clk $edge max]
-    if {abs($graded_clock - $plain_clock) > $tolerance} {
-      lappend clock_aged [list clk $edge $plain_clock $graded_clock]
+  foreach path {data clk} {
+    foreach edge {rise fall} {
+      set plain [factor $plain_derates $object cell_delay $path $edge max]
+      set graded [factor $graded_derates $object cell_delay $path $edge max]
+      lappend found [list [expr {$graded / $plain}] $path $edge $plain $graded]
     }
   }
   set found [lsort -real -index 0 $found]
@@ -214,18 +210,13 @@ foreach object $objects {
     puts [format "FAIL aging %s: late cell_delay of %s is %.4f with the grade, %.4f times the plain %.4f, short of %.2f (%s)" \
       $mode $object $graded $ratio $plain $aging [covered $below]]
     incr short
-  } elseif {[llength $clock_aged]} {
-    lassign [lindex $clock_aged 0] path edge plain graded
-    puts [format "FAIL aging %s: late cell_delay of %s on clock paths is %.4f with the grade, not the plain %.4f, so hold would take the aging (%s)" \
-      $mode $object $graded $plain [covered [lmap entry $clock_aged { lrange $entry 0 1 }]]]
-    incr short
   } else {
     lappend aged [format "%s %.4f over %.4f" $object $graded $plain]
   }
 }
 incr failures $short
 if {!$short} {
-  puts "PASS aging $mode: late cell delays on data paths at least $aging times the plain derate, on clock paths the plain: [join $aged {, }]"
+  puts "PASS aging $mode: late cell delays on data and clock paths at least $aging times the plain derate: [join $aged {, }]"
 }
 
 # Transition limits
