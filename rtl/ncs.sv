@@ -86,6 +86,7 @@ module ncs #(
     logic [ENTRIES-1:0]                resolve_visible;
     logic [ENTRIES-1:0][ENTRIES-1:0]   entry_ancestor;
     logic                              write_stage_valid;
+    logic [4:0]                        write_stage_handle;
     logic [7:0]                        write_stage_unit;
     logic [255:0]                      write_stage_decode;
     logic                              write_open;
@@ -95,7 +96,6 @@ module ncs #(
     logic                              command_open;
     logic                              command_commit;
     logic                              command_abort;
-    logic                              command_open_wait;
     logic [4:0]                        command_handle;
     logic [4:0]                        command_parent;
     logic [EW-1:0]                     command_entry;
@@ -190,14 +190,6 @@ module ncs #(
     logic [9:0]   copy_slot;
     logic [255:0] copy_data;
     logic         advance_hold_next;
-    logic [1:0]         park_valid;
-    logic [1:0][7:0]    park_unit;
-    logic [4:0]         park_handle;
-    logic [1:0][255:0]  park_data;
-    logic               park_last;
-    logic               park_busy_next;
-    logic [4:0]         write_reload_handle;
-    logic [7:0]         write_reload_unit;
     logic         above_current;
     logic [32:0]  above_valid;
     logic         left_valid;
@@ -257,11 +249,6 @@ module ncs #(
         .queue_head        (queue_head),
         .queue_push        (queue_push),
         .queue_push_unit   (write_stage_unit),
-        .park_valid        (park_valid),
-        .park_unit         (park_unit),
-        .park_handle       (park_handle),
-        .park_data         (park_data),
-        .park_last         (park_last),
         .above_current     (above_current),
         .above_valid       (above_valid),
         .left_valid        (left_valid),
@@ -292,9 +279,9 @@ module ncs #(
         .query_visible     (resolve_visible),
         .entry_ancestor    (entry_ancestor),
         .write_valid       (write_stage_valid),
-        .write_handle      (write_reload_handle),
+        .write_handle      (write_stage_handle),
         .write_decode      (write_stage_decode),
-        .write_unit        (write_reload_unit),
+        .write_unit        (write_stage_unit),
         .accept            (event_write),
         .accept_handle     (wr_ver),
         .accept_unit       (wr_pos[7:0]),
@@ -305,7 +292,6 @@ module ncs #(
         .command_open      (command_open),
         .command_commit    (command_commit),
         .command_abort     (command_abort),
-        .command_open_wait (command_open_wait),
         .command_handle    (command_handle),
         .command_parent    (command_parent),
         .command_entry     (command_entry),
@@ -348,7 +334,6 @@ module ncs #(
         .command_open      (command_open),
         .command_commit    (command_commit),
         .command_abort     (command_abort),
-        .command_open_wait (command_open_wait),
         .command_handle    (command_handle),
         .command_parent    (command_parent),
         .command_entry     (command_entry),
@@ -372,7 +357,6 @@ module ncs #(
         .queue_entry       (queue_entry),
         .queue_count       (queue_count),
         .write_idle        (write_idle),
-        .park_busy_next    (park_busy_next),
         .walk_request      (walk_request),
         .walk_bank         (walk_bank),
         .walk_step_unit    (walk_step_unit),
@@ -421,20 +405,11 @@ module ncs #(
         .wr_border         (wr_border),
         .advance_hold_next (advance_hold_next),
         .advance_clear     (advance_clear),
-        .open_wait         (command_open_wait),
-        .open_handle       (command_handle),
         .free_slots        (free_slots),
-        .park_valid        (park_valid),
-        .park_unit         (park_unit),
-        .park_handle       (park_handle),
-        .park_data         (park_data),
-        .park_last         (park_last),
-        .park_busy_next    (park_busy_next),
         .stage_valid       (write_stage_valid),
+        .stage_handle      (write_stage_handle),
         .stage_unit        (write_stage_unit),
         .stage_decode      (write_stage_decode),
-        .reload_handle     (write_reload_handle),
-        .reload_unit       (write_reload_unit),
         .stage_open        (write_open),
         .stage_known       (write_known),
         .stage_entry       (write_entry),

@@ -1,6 +1,6 @@
 // Commit control: the command register behind cmt_ready, the walk queue, the fold and reclaim
-// engine, and the advance sequence. A command applies in the cycle after its acceptance, or
-// waits there (an open without a free entry, an advance). A walk takes one entry from the queue,
+// engine, and the advance sequence. A command applies in the cycle after its acceptance, except
+// an advance, which waits there until it ends. A walk takes one entry from the queue,
 // copies its row into the pending row, and steps through the pending units one pointer word at
 // a time. Its last cycle merges or clears the entry in the version table.
 
@@ -31,7 +31,6 @@ module ncs_commit #(
     output logic                              command_open,
     output logic                              command_commit,
     output logic                              command_abort,
-    output logic                              command_open_wait,
     output logic [4:0]                        command_handle,
     output logic [4:0]                        command_parent,
     output logic [EW-1:0]                     command_entry,
@@ -57,7 +56,6 @@ module ncs_commit #(
     input  logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] queue_entry,
     input  logic [QW:0]                       queue_count,
     input  logic                              write_idle,
-    input  logic                              park_busy_next,
 
     // pointer-map walk port
     output logic                              walk_request,
@@ -110,6 +108,7 @@ module ncs_commit #(
     logic       accept;
     logic       command_done;
     logic       command_valid_next;
+    logic       entry_left;
 
     // The port's rst_n only gates the ready output. Acceptance takes the core reset alone, so that
     // the port reset stays off the core's paths; a transfer counted in the first cycle of a reset
@@ -126,7 +125,7 @@ module ncs_commit #(
             cmt_ready_q <= 1'b1;
         end else begin
             command_valid <= command_valid_next;
-            cmt_ready_q <= !command_valid_next && !park_busy_next;
+            cmt_ready_q <= !command_valid_next && entry_left;
             if (accept) begin
                 command_op <= cmt_op;
                 command_ver <= cmt_ver;
@@ -195,7 +194,7 @@ module ncs_commit #(
     assign is_abort = command_valid && command_op == OP_ABORT;
     assign is_advance = command_valid && command_op == OP_ADVANCE;
 
-    assign command_open = is_open && legal_open && entry_available;
+    assign command_open = is_open && legal_open;
     assign command_commit = is_commit && legal_commit;
     assign command_abort = is_abort && legal_abort;
     assign command_handle = command_ver;
@@ -208,9 +207,7 @@ module ncs_commit #(
 
     always_comb begin
         command_done = 1'b0;
-        if (is_open) begin
-            command_done = !legal_open || entry_available;
-        end else if (is_advance) begin
+        if (is_advance) begin
             command_done = advance_finish;
         end else if (command_valid) begin
             command_done = 1'b1;
@@ -219,9 +216,6 @@ module ncs_commit #(
 
     assign command_valid_next = accept || (command_valid && !command_done);
 
-    // A waiting open maps its handle to the parent's view, and the write unit parks the writes
-    // through that handle until the open takes effect.
-    assign command_open_wait = is_open && legal_open && !entry_available;
     assign advance_hold_next = (accept && cmt_op == OP_ADVANCE) || (is_advance && !advance_finish);
 
     assign event_command = accept;
@@ -264,6 +258,7 @@ module ncs_commit #(
         if (rst_n && !advance_clear) begin
             assert (!walk_queue_push || walk_queue_count < (WQW + 1)'(ENTRIES));
             assert (!(command_open && walk_finish && free_index == gone_entry));
+            assert (!(is_open && legal_open && !entry_available));
             assert (!walk_queue_pop || !entry_free[walk_entry]);
         end
     end
@@ -740,6 +735,14 @@ module ncs_commit #(
     assign end_entry = gone_entry;
     assign end_target = survivor_entry;
 
+    // The port takes a command only while an entry is free after this cycle's open and walk end,
+    // so every accepted open takes effect in the next cycle and no open ever waits. A waiting
+    // open would leave its handle without an entry for the writes through it.
+    logic two_free;
+
+    assign two_free = |(entry_free & (entry_free - 1'b1));
+    assign entry_left = advance_clear || walk_finish || (command_open ? two_free : entry_available);
+
     // entry free list
     always_ff @(posedge clk) begin
         if (!rst_n || advance_clear) begin
@@ -830,22 +833,12 @@ module ncs_commit #(
 
     // Status. An accepted advance counts as having closed every handle but the root.
     logic [4:0] open_count;
-    logic       open_waiting;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            open_waiting <= 1'b0;
-        end else begin
-            open_waiting <= command_open_wait;
-        end
-    end
 
     always_comb begin
         open_count = '0;
         for (int h = 0; h < VERSIONS; h++) begin
             open_count = open_count + 5'(handle_open[h]);
         end
-        open_count = open_count + 5'(open_waiting);
     end
 
     always_ff @(posedge clk) begin

@@ -56,11 +56,6 @@ module ncs_query #(
     input  logic [QW-1:0]                       queue_head,
     input  logic [QUEUE_DEPTH-1:0]              queue_push,
     input  logic [7:0]                          queue_push_unit,
-    input  logic [1:0]                          park_valid,
-    input  logic [1:0][7:0]                     park_unit,
-    input  logic [4:0]                          park_handle,
-    input  logic [1:0][255:0]                   park_data,
-    input  logic                                park_last,
 
     // outside positions
     input  logic                                above_current,
@@ -146,16 +141,6 @@ module ncs_query #(
         internal_push_equal = internal_position[7:0] == queue_push_unit;
     end
 
-    // A parked write belongs to the query's handle and is younger than anything that handle has
-    // in the queue or the pool, so a hit on it wins outright.
-    logic [1:0] park_equal;
-
-    always_comb begin
-        for (int k = 0; k < 2; k++) begin
-            park_equal[k] = park_valid[k] && qry_ver == park_handle && qry_pos[7:0] == park_unit[k];
-        end
-    end
-
     // stage 1
     logic       valid_1;
     logic       internal_1;
@@ -165,7 +150,6 @@ module ncs_query #(
     logic                   push_equal_1;
     logic [QUEUE_DEPTH-1:0] pushed_1;
     logic [QUEUE_DEPTH-1:0] unit_equal_1;
-    logic [1:0]             park_hit_1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -179,11 +163,6 @@ module ncs_query #(
         target_1 <= internal_slot;
         place_equal_1 <= ({QUEUE_DEPTH{accept}} & port_equal) | ({QUEUE_DEPTH{!accept}} & internal_equal);
         push_equal_1 <= (accept && port_push_equal) || (!accept && internal_push_equal);
-        if (!rst_n) begin
-            park_hit_1 <= '0;
-        end else begin
-            park_hit_1 <= {2{accept}} & park_equal;
-        end
         pushed_1 <= queue_push;
     end
 
@@ -230,13 +209,6 @@ module ncs_query #(
     logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0]  younger;
     logic [ENTRIES-1:0]                  place_entry;
     logic [255:0]                        forward_data_1;
-    logic                                park_found_1;
-    logic [1:0]                          park_chosen_1;
-
-    // the younger of two parked hits
-    assign park_found_1 = |park_hit_1;
-    assign park_chosen_1[0] = park_hit_1[0] && !(park_hit_1[1] && park_last);
-    assign park_chosen_1[1] = park_hit_1[1] && !(park_hit_1[0] && !park_last);
 
     // younger[j * QUEUE_DEPTH + k]: place j was pushed after place k
     always_comb begin
@@ -284,14 +256,11 @@ module ncs_query #(
         for (int k = 0; k < QUEUE_DEPTH; k++) begin
             forward_data_1 = forward_data_1 | (queue_data[k] & {256{chosen[k]}});
         end
-        if (park_found_1) begin
-            forward_data_1 = (park_data[0] & {256{park_chosen_1[0]}}) | (park_data[1] & {256{park_chosen_1[1]}});
-        end
     end
 
     // The youngest nearest place is always chosen, so some place is chosen exactly when some place
     // is nearest, and the register's gate need not wait for the age pick.
-    assign forward_found = |nearest || park_found_1;
+    assign forward_found = |nearest;
 
     // stage 2
     logic               valid_2;
@@ -307,7 +276,6 @@ module ncs_query #(
     logic [QUEUE_DEPTH-1:0] chosen_2;
     logic [QUEUE_DEPTH-1:0] owner_match_2;
     logic [255:0]       forward_data_2;
-    logic               park_found_2;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -322,7 +290,6 @@ module ncs_query #(
             outside_read_2 <= valid_1 && outside_read_1;
         end
         chosen_2 <= chosen;
-        park_found_2 <= park_found_1;
         owner_match_2 <= owner_match;
         internal_2 <= internal_1;
         target_2 <= target_1;
@@ -347,7 +314,7 @@ module ncs_query #(
         .q       (forward_data_2)
     );
 
-    assign forward_2 = lookup_2 && (park_found_2 || |(chosen_2 & owner_match_2));
+    assign forward_2 = lookup_2 && |(chosen_2 & owner_match_2);
     assign map_read_2 = read_ready_2 && !forward_2;
 
     assign map_owner = owner_2;

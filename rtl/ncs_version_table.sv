@@ -41,7 +41,6 @@ module ncs_version_table #(
     input  logic                              command_open,
     input  logic                              command_commit,
     input  logic                              command_abort,
-    input  logic                              command_open_wait,
     input  logic [4:0]                        command_handle,
     input  logic [4:0]                        command_parent,
     input  logic [EW-1:0]                     command_entry,
@@ -177,11 +176,6 @@ module ncs_version_table #(
                 lookup_moves = top_moves[h];
             end
         end
-        if (command_open_wait && query_handle == command_handle) begin
-            lookup_open = 1'b1;
-            lookup_kept = open_kept;
-            lookup_moves = open_moves;
-        end
     end
 
     assign lookup_move = fold_end && lookup_moves;
@@ -280,16 +274,16 @@ module ncs_version_table #(
     // synthesis from sharing one compare behind the acceptance.
     logic mark_hit;
     logic accept_hit;
-    logic reload_hit;
+    logic held_hit;
 
     assign accept_hit = walk_set_unit == accept_unit;
-    assign reload_hit = walk_set_unit == write_unit;
+    assign held_hit = walk_set_unit == write_unit;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             mark_hit <= 1'b0;
         end else begin
-            mark_hit <= walk_set && ((accept && accept_hit) || (!accept && reload_hit));
+            mark_hit <= walk_set && ((accept && accept_hit) || (!accept && held_hit));
         end
     end
 
@@ -297,8 +291,7 @@ module ncs_version_table #(
     // register loaded at acceptance, and the row update below does not wait for the test,
     // because setting a bit that is already set changes nothing.
     // The handle's top entry (one-hot) and open flag are registers too, loaded a cycle early for
-    // the accepted write and otherwise for the one that stage 1 takes next (a parked write, or
-    // none), from the tops as this cycle's command leaves them.
+    // the accepted write and for the held one from the tops as this cycle's command leaves them.
     // The choice of write and the fold end's move come last, as AND-OR, so that synthesis keeps
     // the handle selects ahead of them and the row enables and the take start from flops.
     logic [VERSIONS-1:0][ENTRIES-1:0] kept_entry;
@@ -315,7 +308,7 @@ module ncs_version_table #(
         end
     end
 
-    // handle selects, the reloaded write's first
+    // handle selects, the held write's first
     logic [1:0][4:0]         next_handle;
     logic [1:0][ENTRIES-1:0] next_kept;
     logic [1:0]              next_moves;
@@ -347,7 +340,7 @@ module ncs_version_table #(
     assign write_moves = (accept && next_moves[1]) || (!accept && next_moves[0]);
     assign write_move = fold_end && write_moves;
 
-    // After a reset the loaded handle is the root's, which is open.
+    // After a reset the held handle is the root's, which is open.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_open <= 1'b1;

@@ -24,24 +24,13 @@ module ncs_write #(
 
     input  logic                                advance_hold_next,
     input  logic                                advance_clear,
-    input  logic                                open_wait,
-    input  logic [4:0]                          open_handle,
     input  logic [10:0]                         free_slots,
-
-    // writes parked for a waiting open
-    output logic [1:0]                          park_valid,
-    output logic [1:0][7:0]                     park_unit,
-    output logic [4:0]                          park_handle,
-    output logic [1:0][255:0]                   park_data,
-    output logic                                park_last,
-    output logic                                park_busy_next,
 
     // version table, stage 1
     output logic                                stage_valid,
+    output logic [4:0]                          stage_handle,
     output logic [7:0]                          stage_unit,
     output logic [255:0]                        stage_decode,
-    output logic [4:0]                          reload_handle,
-    output logic [7:0]                          reload_unit,
     input  logic                                stage_open,
     input  logic                                stage_known,
     input  logic [ENTRIES-1:0]                  stage_entry,
@@ -104,131 +93,28 @@ module ncs_write #(
     assign accept = wr_valid && wr_ready_q && rst_n;
     assign event_write = accept;
 
-    // Parking. A write through the handle of an open that waits for a free entry has no entry to
-    // go to, so we park it beside the pipeline and let the ports run on. Queries through the
-    // handle see it by forwarding. Once the open has taken effect the parked writes enter stage 1
-    // in order, each in a cycle that no port write takes, and the port and the command port stay
-    // closed until they have.
-    logic [1:0]  park_queued;
-    logic        park_tail;
-    logic        park_head;
-    logic        park_write;
-    logic        unpark;
-    logic        unparked_q;
-    logic        unparked_place;
-    logic        open_wait_q;
-    logic        park_full_next;
-    logic        park_pending_next;
-    logic [1:0]  park_valid_next;
-    logic [1:0]  park_queued_next;
-
-    assign park_write = accept && !wr_pos[8]
-                        && ((open_wait && wr_ver == open_handle) || (|park_queued && wr_ver == park_handle));
-
-    always_comb begin
-        park_valid_next = park_valid;
-        park_queued_next = park_queued;
-        if (unparked_q) begin
-            park_valid_next[unparked_place] = 1'b0;
-        end
-        if (unpark) begin
-            park_queued_next[park_head] = 1'b0;
-        end
-        if (park_write) begin
-            park_valid_next[park_tail] = 1'b1;
-            park_queued_next[park_tail] = 1'b1;
-        end
-    end
-
-    assign park_full_next = &park_queued_next;
-    assign park_pending_next = |park_queued_next;
-    assign park_busy_next = |park_valid_next;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            park_valid <= '0;
-            park_queued <= '0;
-            park_tail <= 1'b0;
-            park_head <= 1'b0;
-            park_last <= 1'b0;
-            unparked_q <= 1'b0;
-            unparked_place <= 1'b0;
-            open_wait_q <= 1'b0;
-        end else begin
-            open_wait_q <= open_wait;
-            park_valid <= park_valid_next;
-            park_queued <= park_queued_next;
-            unparked_q <= unpark;
-            if (unpark) begin
-                unparked_place <= park_head;
-                park_head <= !park_head;
-            end
-            if (park_write) begin
-                park_last <= park_tail;
-                park_tail <= !park_tail;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (park_write) begin
-            park_unit[park_tail] <= wr_pos[7:0];
-            park_handle <= wr_ver;
-        end
-    end
-
-    for (genvar k = 0; k < 2; k++) begin : gen_park
-        ncs_gated_register #(
-            .WIDTH (256),
-            .RESET (1'b0)
-        ) u_data (
-            .clk     (clk),
-            .rst_n   (rst_n),
-            .scan_en (scan_en),
-            .enable  (park_write && park_tail == 1'(k)),
-            .d       ({wr_mode, wr_border}),
-            .q       (park_data[k])
-        );
-    end
-
-    // input register
-    logic enter;
-
-    assign enter = (accept && !park_write) || unpark;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_pos <= '0;
             input_ver <= '0;
         end else begin
-            input_valid <= enter;
+            input_valid <= accept;
             if (accept) begin
                 input_pos <= wr_pos;
                 input_ver <= wr_ver;
-            end else if (unpark) begin
-                input_pos <= {1'b0, park_unit[park_head]};
-                input_ver <= park_handle;
             end
         end
     end
-
-    // the handle and unit that stage 1 holds after this cycle when the port takes no write
-    assign reload_handle = unpark ? park_handle : input_ver;
-    assign reload_unit = unpark ? park_unit[park_head] : input_pos[7:0];
 
     // One-hot unit for stage 1, decoded at acceptance, so that the bit test and the row update
     // need no select by the binary unit. It holds until the next acceptance, and commit control
     // reads it in the cycle after stage 1 too.
     logic [255:0] unit_decode;
 
-    logic [7:0] decode_unit;
-
-    assign decode_unit = unpark ? park_unit[park_head] : wr_pos[7:0];
-
     always_comb begin
         unit_decode = '0;
-        unit_decode[decode_unit] = 1'b1;
+        unit_decode[wr_pos[7:0]] = 1'b1;
     end
 
     ncs_gated_register #(
@@ -238,7 +124,7 @@ module ncs_write #(
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (accept || unpark),
+        .enable  (accept),
         .d       (unit_decode),
         .q       (stage_decode)
     );
@@ -248,6 +134,7 @@ module ncs_write #(
     logic push_write;
 
     assign stage_valid = input_valid && !input_pos[8];
+    assign stage_handle = input_ver;
     assign stage_unit = input_pos[7:0];
 
     assign legal = stage_valid && stage_open;
@@ -330,15 +217,7 @@ module ncs_write #(
     end
 
     // An accepted write's words go straight into the place that its stage 1 will push, which is
-    // free because the port takes a write only with room and never in two cycles running. A
-    // parked write's words land there too and are simply overwritten by the next. The copies and
-    // the unparked writes share one input, so that the port's words pass a single mux.
-    logic         internal_load;
-    logic [255:0] internal_data;
-
-    assign internal_load = copy_queue || unpark;
-    assign internal_data = copy_queue ? copy_data : park_data[park_head];
-
+    // free because the port takes a write only with room and never in two cycles running.
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_place
         ncs_gated_register #(
             .WIDTH (256),
@@ -347,8 +226,8 @@ module ncs_write #(
             .clk     (clk),
             .rst_n   (rst_n),
             .scan_en (scan_en),
-            .enable  ((accept || internal_load) && tail == QW'(k)),
-            .d       (internal_load ? internal_data : {wr_mode, wr_border}),
+            .enable  ((accept || copy_queue) && tail == QW'(k)),
+            .d       (copy_queue ? copy_data : {wr_mode, wr_border}),
             .q       (queue_data[k])
         );
     end
@@ -363,7 +242,7 @@ module ncs_write #(
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_push
         assign queue_push[k] = push && tail == QW'(k);
     end
-    assign write_idle = !input_valid && count == '0 && park_valid == '0;
+    assign write_idle = !input_valid && count == '0;
 
     // the four-slot margin at the port leaves a ready slot for every new unit
     always_ff @(posedge clk) begin
@@ -372,9 +251,6 @@ module ncs_write #(
             assert (!(push_write && copy_queue));
             assert (!push || !place_valid[tail]);
             assert (!accept || (!place_valid[tail] && !push && !copy_queue));
-            assert (!unpark || (!place_valid[tail] && !push && !accept && !wr_ready_q));
-            assert (!park_write || !park_queued[park_tail]);
-            assert (!(|park_queued) || advance_clear || free_slots >= 11'd4);
         end
     end
 
@@ -395,31 +271,24 @@ module ncs_write #(
     assign pool_slot = place_slot[head];
     assign pool_data = queue_data[head];
 
-    // One write every other cycle, and only with room in the queue and four free slots beside one
-    // for each parked write (the clearing cycle of an advance frees them all). The parked writes'
-    // slots are kept back because the command port stays closed until they have entered, so no
-    // abort could free slots for them.
-    logic       room;
-    logic       slots_ok;
-    logic       four_free;
-    logic [2:0] slots_needed;
+    // one write every other cycle, and only with room in the queue and four free slots (the
+    // clearing cycle of an advance frees them all)
+    logic room;
+    logic slots_ok;
+    logic four_free;
+    logic five_free;
 
     assign room = push ? count < (QW + 1)'(QUEUE_DEPTH - 1) : count < (QW + 1)'(QUEUE_DEPTH);
-    assign four_free = free_slots >= 11'd4;
-    assign slots_needed = 3'd4 + 3'(take) + 3'(park_queued_next[0]) + 3'(park_queued_next[1]);
-    assign slots_ok = advance_clear || free_slots >= 11'(slots_needed);
 
-    // A parked write enters from the cycle after its open has taken effect, when stage 1 is free.
-    // The port is closed from that cycle until the park is empty, so an unpark never meets an
-    // accepted write and its select stays off the port's paths.
-    assign unpark = |park_queued && !open_wait && !open_wait_q && !input_valid && !copy_queue && room && four_free;
+    assign four_free = free_slots >= 11'd4;
+    assign five_free = free_slots >= 11'd5;
+    assign slots_ok = advance_clear || (take ? five_free : four_free);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wr_ready_q <= 1'b1;
         end else begin
-            wr_ready_q <= !accept && !unpark && !advance_hold_next && room && slots_ok && !park_full_next
-                          && !(park_pending_next && !open_wait);
+            wr_ready_q <= !accept && !advance_hold_next && room && slots_ok;
         end
     end
 

@@ -264,7 +264,6 @@ package ncs_model_pkg;
     int        hist_open[HISTORY];
     int        hist_free[HISTORY];
     bit        hist_advancing[HISTORY];
-    bit        hist_open_waiting[HISTORY];
     longint    hist_cycle[HISTORY];
 
     longint    now;
@@ -320,10 +319,9 @@ package ncs_model_pkg;
     endfunction
 
     // Called once per clk cycle after the cycle's events
-    function void record(int open_handles, int free_slots, bit advancing, bit open_waiting);
+    function void record(int open_handles, int free_slots, bit advancing);
       int i = slot(now);
       hist_advancing[i] = advancing;
-      hist_open_waiting[i] = open_waiting;
       hist_cycle[i] = now;
       hist_error_value[i] = error_value;
       hist_error_known[i] = error_known;
@@ -432,9 +430,7 @@ package ncs_model_pkg;
               if (!written_at(c))
                 continue;
               // an advance closes the handles only when it is done
-              // and an open that waits for a free entry is counted when it takes one
-              if (hist_open[slot(c)] == value[20:16] || hist_advancing[slot(c)]
-                  || (hist_open_waiting[slot(c)] && hist_open[slot(c)] == value[20:16] + 1))
+              if (hist_open[slot(c)] == value[20:16] || hist_advancing[slot(c)])
                 found = 1;
               if (hist_free[slot(c)] > max_free)
                 max_free = hist_free[slot(c)];

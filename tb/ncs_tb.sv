@@ -83,11 +83,14 @@ module ncs_tb;
   ncs_model     model = new();
   ncs_reg_model regs = new();
 
+  // +mismatch_limit=N prints more than the first 20
+  int      mismatch_limit = 20;
+
   function automatic void fail(string msg);
     failures++;
-    if (failures <= 20)
+    if (failures <= mismatch_limit)
       $display("MISMATCH at cycle %0d (%0t): %s", cycle, $time, msg);
-    if (failures == 20)
+    if (failures == mismatch_limit)
       $display("further mismatches are counted but not printed");
   endfunction
 
@@ -159,23 +162,65 @@ module ncs_tb;
   longint     reset_run = 0;
   longint     since_reset = 0;
   longint     reset_end_cycle = -1;
-  bit         open_waiting = 0;
-  longint     open_accept = 0;
-  int         open_ver = 0;
 
-  // writes parked for a waiting open, tracked from the ports
-  bit         park_candidate = 0;
-  int         parked_now = 0;
-  longint     parked_writes = 0;
-  longint     park_first_accept = 0;
-  bit         wr_ready_before = 0;
-  longint     open_rise_cycle = -1;
-  int         open_rise_parked = 0;
+  // Walks of accepted commits and aborts, oldest first. One walk runs at a time, and each holds
+  // an entry and the slots that it frees until it ends. The bench cannot see a walk end, so it
+  // keeps a walk until the walk must have ended: when cmt_ready shows a free entry that needs
+  // fewer walks, or when its bound runs out (walk_due).
+  typedef struct {
+    longint accepted;
+    bit     fold;
+    int     steps;
+    int     slots;
+  } walk_t;
 
-  // acceptance cycles, for the directed cases that need exact offsets
+  typedef struct {
+    longint due;
+    int     slots;
+  } release_t;
+
+  walk_t      walks[$];
+  longint     walk_due = 0;
+  release_t   slot_releases[$];
+  int         releasing_slots = 0;
+  longint     walks_retired_by_ready = 0;
+  longint     walks_retired_by_bound = 0;
+
+  // Latest cycle in which each accepted write can still hold a place of the write queue
+  typedef struct {
+    longint accepted;
+    longint due;
+    int     pos;
+  } queued_write_t;
+
+  queued_write_t queued_writes[$];
+  bit         queue_full_possible = 0;
+  int         free_low_history[4] = '{default: POOL_SLOTS};
+
+  // cycles in which no query or line-buffer transfer can hold a bank
+  longint     busy_until = -1;
+
+  // opens, and writes through a new handle in the cycle after its open
+  longint     last_open_accept = -10;
+  int         last_open_ver = 0;
+  longint     new_handle_writes = 0;
+  longint     cmt_low_for_entries = 0;
+
+  // cycles in which the rules above leave no reason for wr_ready or cmt_ready to be low
+  longint     wr_ready_bound = 0;
+  longint     cmt_ready_bound = 0;
+
+  // acceptance cycles, for the directed cases that need exact offsets, and the cycles in which
+  // cmt_ready was low before each command, not counting the cycle after the command before
   longint     qry_accepts[$];
   longint     wr_accepts[$];
   longint     cmt_accepts[$];
+  int         cmt_waits[$];
+  int         cmt_low_run = 0;
+
+  // directed cases hold queries and writes back until this many commands have been accepted
+  longint     qry_gate_commands = 0;
+  longint     wr_gate_commands = 0;
 
   // advances accepted and not yet done
   longint     advance_accepts[$];
@@ -266,9 +311,9 @@ module ncs_tb;
       rsp_last_payload = '0;
       lbo_last_payload = '0;
       advance_accepts.delete();
-      open_waiting = 0;
-      park_candidate = 0;
-      parked_now = 0;
+      clear_walks();
+      queued_writes.delete();
+      queue_full_possible = 0;
       reset_run++;
       since_reset = 0;
       ctu_waiting_first = 1;
@@ -295,6 +340,8 @@ module ncs_tb;
     since_reset++;
 
     check_ready_rules();
+    if (!cmt_ready && last_cmt_accept != cycle - 1)
+      cmt_low_run++;
 
     if (qry_valid && !qry_ready) begin
       if (advance_accepts.size() > 0)
@@ -345,14 +392,9 @@ module ncs_tb;
       if (free_history[(cycle - 3) & 7] < 4)
         fail($sformatf("write accepted while only %0d slots were free three cycles earlier",
                        free_history[(cycle - 3) & 7]));
-      if (open_waiting && wr_ver == open_ver && wr_pos < 256 && cycle > open_accept) begin
-        if (parked_now > 0) begin
-          parked_now++;
-          parked_writes++;
-        end else begin
-          park_candidate = 1;
-        end
-      end
+      if (last_open_accept == cycle - 1 && wr_ver == last_open_ver)
+        new_handle_writes++;
+      write_accepted(wr_pos, wr_ver);
       model.write(wr_pos, wr_ver, {wr_border, wr_mode}, error);
       if (error)
         regs.error_event(ERR_WRITE);
@@ -375,7 +417,9 @@ module ncs_tb;
     // Then command
     if (cmt_valid && cmt_ready) begin
       cmt_accepted_now = 1;
+      walk_before_command(cmt_op, cmt_ver);
       error_bit = model.command(cmt_op, cmt_ver, cmt_parent);
+      walk_after_command(cmt_op, error_bit < 0);
       if (error_bit >= 0)
         regs.error_event(error_bit);
       regs.count_event(2);
@@ -383,6 +427,8 @@ module ncs_tb;
       previous_cmt_accept = last_cmt_accept;
       last_cmt_accept = cycle;
       cmt_accepts.push_back(cycle);
+      cmt_waits.push_back(cmt_low_run);
+      cmt_low_run = 0;
       if (cmt_op == OP_ADVANCE) begin
         if (test_name == "workload")
           $display("advance at cycle %0d: %0d units folded and %0d reclaimed since the last one",
@@ -392,12 +438,17 @@ module ncs_tb;
         advance_accepts.push_back(cycle);
         ctu_waiting_first = 1;
       end
-      if (cmt_op == OP_OPEN) begin
-        open_waiting = 1;
-        open_accept = cycle;
-        open_ver = cmt_ver;
+      if (cmt_op == OP_OPEN && error_bit < 0) begin
+        last_open_accept = cycle;
+        last_open_ver = cmt_ver;
       end
     end
+
+    if (qry_accepted_now && busy_until < cycle + 4)
+      busy_until = cycle + 4;
+    if (lbi_accepted_now && busy_until < cycle + 12)
+      busy_until = cycle + 12;
+    track_queue_and_walks();
 
     check_response();
     check_line_out();
@@ -410,7 +461,127 @@ module ncs_tb;
 
   function automatic void record_cycle();
     free_history[cycle & 7] = model.free_slots();
-    regs.record(model.open_handles(), model.free_slots(), advance_accepts.size() > 0, open_waiting);
+    regs.record(model.open_handles(), model.free_slots(), advance_accepts.size() > 0);
+  endfunction
+
+  // Walk and write-queue bounds. A walk's steps are bounded by the units of the rows that it may
+  // walk, and each step by WALK_STEP_CYCLES of its bank. A cycle near a query or a line-buffer
+  // transfer can take a bank or the pool from a walk or a queued write, so it moves every bound
+  // by a cycle, and an accepted write moves the walk's by WALK_WRITE_CYCLES, since it takes its
+  // bank twice and may add a step. A queued write leaves within QUEUE_CYCLES of its acceptance
+  // and 2 of the write before it, later behind an earlier write of its unit, whose pointer word
+  // stays locked, or beside a fold, whose steps lock words too.
+  localparam int WALK_STEP_CYCLES  = 6;
+  localparam int WALK_BASE_CYCLES  = 40;
+  localparam int WALK_WRITE_CYCLES = 4;
+  localparam int QUEUE_CYCLES      = 6;
+  localparam int QUEUE_LOCK_CYCLES = 8;
+  localparam int QUEUE_FOLD_CYCLES = 2;
+  localparam int QUARANTINE_CYCLES = 10;
+
+  int command_slots_before;
+  int command_steps;
+
+  function automatic void clear_walks();
+    walks.delete();
+    slot_releases.delete();
+    releasing_slots = 0;
+  endfunction
+
+  function automatic void walk_before_command(int op, int ver);
+    int p = model.parent[ver];
+    command_slots_before = model.used_slots;
+    command_steps = 0;
+    if (op == OP_ABORT && model.handle_ok(ver))
+      command_steps = model.own_count[ver];
+    if (op == OP_COMMIT && model.handle_ok(ver))
+      command_steps = model.own_count[ver] + model.own_count[p];
+  endfunction
+
+  function automatic void walk_after_command(int op, bit legal);
+    walk_t walk;
+    if (!legal || !(op == OP_COMMIT || op == OP_ABORT))
+      return;
+    walk.accepted = cycle;
+    walk.fold = op == OP_COMMIT;
+    walk.steps = command_steps;
+    walk.slots = command_slots_before - model.used_slots;
+    walks.push_back(walk);
+    if (walks.size() == 1)
+      start_walk_bound(cycle + 1);
+  endfunction
+
+  function automatic void start_walk_bound(longint start);
+    if (walks.size() > 0)
+      walk_due = start + WALK_STEP_CYCLES * (walks[0].steps > 256 ? 256 : walks[0].steps) + WALK_BASE_CYCLES;
+  endfunction
+
+  function automatic void retire_walk(longint available);
+    release_t freed;
+    walk_t walk = walks.pop_front();
+    freed.due = available + QUARANTINE_CYCLES;
+    freed.slots = walk.slots;
+    slot_releases.push_back(freed);
+    releasing_slots += walk.slots;
+    start_walk_bound(cycle);
+  endfunction
+
+  // A write that the model takes as an overwrite can still take a slot of its own while a fold
+  // runs, until the fold reaches its unit. The youngest walk keeps that slot.
+  function automatic void write_accepted(int pos, int ver);
+    queued_write_t item;
+    int lock = 0;
+    int fold = 0;
+    if (pos < 256 && model.handle_ok(ver) && model.own[ver][pos] && walks.size() > 0)
+      walks[walks.size() - 1].slots++;
+    foreach (queued_writes[i])
+      if (queued_writes[i].pos == pos)
+        lock = QUEUE_LOCK_CYCLES;
+    foreach (walks[i])
+      if (walks[i].fold)
+        fold = QUEUE_FOLD_CYCLES;
+    item.accepted = cycle;
+    item.pos = pos;
+    item.due = cycle + QUEUE_CYCLES + lock + fold;
+    if (queued_writes.size() > 0 && queued_writes[$].due + 2 + lock + fold > item.due)
+      item.due = queued_writes[$].due + 2 + lock + fold;
+    queued_writes.push_back(item);
+    if (walks.size() > 0)
+      walk_due += WALK_WRITE_CYCLES;
+    for (int i = 1; i < walks.size(); i++)
+      walks[i].steps++;
+  endfunction
+
+  function automatic void track_queue_and_walks();
+    int count = 0;
+    int free_low;
+
+    if (cycle <= busy_until || advance_accepts.size() > 0) begin
+      foreach (queued_writes[i])
+        queued_writes[i].due++;
+      walk_due++;
+    end
+    while (queued_writes.size() > 0 && queued_writes[0].due < cycle)
+      void'(queued_writes.pop_front());
+    if (walks.size() > 0 && walk_due < cycle) begin
+      walks_retired_by_bound++;
+      retire_walk(cycle);
+    end
+    while (slot_releases.size() > 0 && slot_releases[0].due <= cycle) begin
+      releasing_slots -= slot_releases[0].slots;
+      void'(slot_releases.pop_front());
+    end
+
+    // the write queue can be full after this cycle only with four writes in it or in stage 1
+    foreach (queued_writes[i])
+      if (queued_writes[i].accepted < cycle)
+        count++;
+    queue_full_possible = count >= 4;
+
+    free_low = model.free_slots() - releasing_slots;
+    foreach (walks[i])
+      free_low -= walks[i].slots;
+    free_low_history[cycle & 3] = free_low;
   endfunction
 
   function automatic void check_ready_rules();
@@ -423,31 +594,34 @@ module ncs_tb;
     if (cmt_ready && last_cmt_accept == cycle - 1)
       fail("cmt_ready high in the cycle after an accepted command");
 
-    // The first write through the handle of a waiting open is parked when cmt_ready is still low
-    // in the next cycle, since an open that takes effect with nothing parked raises cmt_ready in
-    // the cycle after. Later writes through the handle are parked behind it until cmt_ready rises.
-    if (park_candidate && last_wr_accept == cycle - 1 && !cmt_ready) begin
-      parked_now = 1;
-      parked_writes++;
-      park_first_accept = cycle - 1;
+    // wr_ready: low only after an accepted write, during an advance, with the write queue
+    // possibly full or fewer than five slots possibly free, never for a command or an entry
+    if (since_reset > 1 && last_wr_accept != cycle - 1 && !(advancing && advance_accepts[0] < cycle)
+        && !queue_full_possible && free_low_history[(cycle - 1) & 3] >= 5 && free_low_history[(cycle - 2) & 3] >= 5) begin
+      wr_ready_bound++;
+      if (!wr_ready)
+        fail($sformatf("wr_ready low with the write queue short of four writes and at least %0d slots free (%0d walks pending, %0d handles open)",
+                       free_low_history[(cycle - 1) & 3], walks.size(), model.open_handles()));
     end
-    park_candidate = 0;
-    if (parked_now >= 2 && !cmt_ready && wr_ready)
-      fail($sformatf("wr_ready high with %0d writes parked since cycle %0d for the open of cycle %0d",
-                     parked_now, park_first_accept, open_accept));
 
-    // The parked writes enter one at a time after the open has taken effect, and the write port
-    // stays closed until the cycle after the last has entered. cmt_ready rises only after that.
-    if (open_waiting && cmt_ready) begin
-      if (parked_now > 0 && wr_ready_before)
-        fail($sformatf("cmt_ready rose after the open of cycle %0d with wr_ready high in the cycle before, %0d writes parked",
-                       open_accept, parked_now));
-      open_rise_cycle = cycle;
-      open_rise_parked = parked_now;
-      parked_now = 0;
-      open_waiting = 0;
+    // cmt_ready: outside an advance and the cycle after an accepted command it is low only while
+    // every entry is in use, by an open handle or by a walk that may not have ended. When it is
+    // high, an entry was free, so at most VERSIONS - open handles walks can still be pending.
+    if (since_reset > 1 && versions > 0 && last_cmt_accept != cycle - 1 && !(advancing && advance_accepts[0] < cycle)) begin
+      if (model.open_handles() + walks.size() < versions + 1)
+        cmt_ready_bound++;
+      if (!cmt_ready) begin
+        cmt_low_for_entries++;
+        if (model.open_handles() + walks.size() < versions + 1)
+          fail($sformatf("cmt_ready low with at most %0d of %0d entries in use (%0d handles open, %0d walks pending)",
+                         model.open_handles() + walks.size(), versions + 1, model.open_handles(), walks.size()));
+      end else begin
+        while (walks.size() > 0 && model.open_handles() + walks.size() > versions) begin
+          walks_retired_by_ready++;
+          retire_walk(cycle - 1);
+        end
+      end
     end
-    wr_ready_before = wr_ready;
 
     // advance: from the cycle after acceptance until done, and the write port opens with the others
     if (advancing && advance_accepts[0] < cycle) begin
@@ -458,6 +632,8 @@ module ncs_tb;
           fail("wr_ready high during an advance");
         if (lbi_ready && !wr_ready)
           fail("wr_ready low in the first cycle after an advance, with lbi_ready high");
+        if (lbi_ready && !cmt_ready)
+          fail("cmt_ready low in the first cycle after an advance, with lbi_ready high");
         if (lbo_expect_count() > 16)
           fail($sformatf("advance done while %0d units of the previous bottom row were still unsent",
                          lbo_expect_count() - 16));
@@ -467,6 +643,10 @@ module ncs_tb;
           regs.count_event(3);
         end
         advance_done_cycle = cycle;
+        clear_walks();
+        queued_writes.delete();
+      end else if (cmt_ready) begin
+        fail("cmt_ready high during an advance");
       end
     end
 
@@ -593,7 +773,7 @@ module ncs_tb;
       qry_ver <= 5'($urandom);
       if (qry_fifo.size() == 0 && qry_auto)
         generate_query();
-      if (qry_fifo.size() > 0) begin
+      if (qry_fifo.size() > 0 && commands_total >= qry_gate_commands) begin
         if (qry_fifo[0].delay > 0) begin
           qry_fifo[0].delay--;
         end else begin
@@ -615,7 +795,7 @@ module ncs_tb;
       wr_ver <= 5'($urandom);
       if (wr_fifo.size() == 0 && wr_auto)
         generate_write();
-      if (wr_fifo.size() > 0) begin
+      if (wr_fifo.size() > 0 && commands_total >= wr_gate_commands) begin
         if (wr_fifo[0].delay > 0) begin
           wr_fifo[0].delay--;
         end else begin
@@ -774,7 +954,9 @@ module ncs_tb;
   function automatic void finish_run();
     $display("query stall cycles: advance %0d, response back-pressure %0d, other %0d (%0d of them with cmt_ready low)",
              stall_advance, stall_response, stall_other, stall_command_busy);
-    $display("writes parked for waiting opens: %0d", parked_writes);
+    $display("cmt_ready low for entries %0d cycles, held high in %0d; wr_ready held high in %0d cycles; walks seen to end by cmt_ready %0d, by their bound %0d; writes through a new handle in the cycle after its open %0d",
+             cmt_low_for_entries, cmt_ready_bound, wr_ready_bound, walks_retired_by_ready, walks_retired_by_bound,
+             new_handle_writes);
     $display("queries %0d, writes %0d, commands %0d, line-buffer loads %0d, responses %0d, bottom-row units %0d, register accesses %0d",
              queries_total, writes_total, commands_total, lbi_total, responses, lbo_transfers, register_acks);
     if (failures == 0 && rsp_expect.size() != 0)
@@ -791,6 +973,7 @@ module ncs_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     void'($urandom(seed));
     $display("ncs_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     run_test();

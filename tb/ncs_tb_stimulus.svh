@@ -144,6 +144,7 @@
     qry_accepts.delete();
     wr_accepts.delete();
     cmt_accepts.delete();
+    cmt_waits.delete();
   endfunction
 
   // Offsets seen by a sweep, with the range that it must cover

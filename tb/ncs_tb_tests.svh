@@ -652,29 +652,24 @@
   endtask
 
   // A fold walks the smaller of its two rows (the specification, section Commit). With every
-  // entry in use, an open behind two commits of the deepest handle needs the first fold's entry,
-  // so its wait shows the length of that walk. A 200-unit winner into a 2-unit parent and a
-  // 2-unit winner into a 202-unit parent must each let the open through within the limit,
-  // far below the 200 steps of the larger row.
+  // entry in use, two commits of the deepest handle, each followed by its reopen: the reopen
+  // after the first commit takes the spare entry, so the second commit waits at the command port
+  // for the end of the first fold, and its wait shows the length of that walk. A 200-unit winner
+  // into a 2-unit parent and a 2-unit winner into a 202-unit parent must each let the commit
+  // through within the limit, far below the 200 steps of the larger row.
   task automatic fold_wait_case(int deep, int upper, string what, int limit);
-    int waited = 0;
+    int waited;
     tick(3);
     clear_accepts();
     push_command(OP_COMMIT, deep);
     push_command(OP_OPEN, deep, upper);
     push_command(OP_COMMIT, deep);
     push_command(OP_OPEN, deep, upper);
-    while (cmt_accepts.size() < 4)
-      tick();
-    tick();
-    while (!cmt_ready && waited < 1000) begin
-      tick();
-      waited++;
-    end
     settle();
-    $display("nested: an open behind the fold of %s waited %0d cycles", what, waited);
+    waited = cmt_waits[2];
+    $display("nested: a commit behind the fold of %s waited %0d cycles", what, waited);
     if (waited > limit)
-      fail($sformatf("an open behind the fold of %s waited %0d cycles, more than %0d", what, waited, limit));
+      fail($sformatf("a commit behind the fold of %s waited %0d cycles, more than %0d", what, waited, limit));
   endtask
 
   // Forwarding from two queued writes of one unit through one handle, with none, one or two
@@ -1091,7 +1086,7 @@
 
   // Every handle open under the root, so that one entry is spare. Handle 1 holds many units, so
   // that its reclaim is long. After the abort of handle 1, its reopen takes the spare entry, and
-  // the reopen of handle 2 after its abort must wait for the end of that reclaim.
+  // the abort of handle 2 must wait at the command port for the end of that reclaim.
   task automatic open_all_under_root(int units_first);
     fresh_ctu();
     for (int h = 1; h < versions; h++)
@@ -1105,43 +1100,45 @@
     settle();
   endtask
 
-  // Counts the cycles that the last accepted open spent in the command register after the cycle
-  // in which an open with a free entry takes effect
-  task automatic open_wait_length(int opens, output int waited);
+  // Counts the cycles that cmt_ready stays low after the cycle that follows the acceptance of
+  // the given command
+  task automatic command_wait_length(int commands, output int waited);
     waited = 0;
-    while (cmt_accepts.size() < opens)
+    while (cmt_accepts.size() < commands)
       tick();
     tick();
-    while (!cmt_ready && waited < 2000) begin
+    while (!cmt_ready && waited < 4000) begin
       tick();
       waited++;
     end
   endtask
 
-  // A write through the handle of a waiting open is parked until the open takes effect, and a
-  // query through the handle then sees it. Writes through handle 3, one every other cycle, go
-  // first, so that the write through handle 2 comes d cycles after the open, and all of them must
-  // be accepted while the open waits. With d = 0 the write and the open are accepted together and
-  // the write is dropped. Queries stream through handle 3 in the other rows, and the readies are
-  // held to their rule by the cycle checks.
-  task automatic case_write_behind_waiting_open();
+  // A write through a reopened handle d cycles after its open, with every entry in use. The
+  // abort of handle 2 waits at the command port for the end of handle 1's reclaim, and the reopen
+  // of handle 2 takes the entry that it frees. Writes through handle 3, one every other cycle, go
+  // first, so that the write through handle 2 comes d cycles after the open, and each of them
+  // and the write through handle 2 must be accepted when offered. With d = 0 the write and the
+  // open are accepted together and the write is dropped. Queries stream through handle 3 in the
+  // other rows, and a query through handle 2 then sees the write. The writes after it can meet
+  // the queries in a pool bank, so only the cycle checks hold them to the port's rules.
+  task automatic case_write_after_reopen();
     int offsets[6] = '{0, 1, 2, 5, 12, 24};
     int u;
     int leading;
     int waited;
-    longint parked_before;
     foreach (offsets[k]) begin
       int d = offsets[k];
       open_all_under_root(200);
+      clear_accepts();
       push_command(OP_ABORT, 1);
       push_command(OP_OPEN, 1, 0);
       push_command(OP_ABORT, 2);
       settle();
+      waited = cmt_waits[2];
 
       u = unit_in_rows(1);
       leading = d / 2;
       clear_accepts();
-      parked_before = parked_writes;
       push_command(OP_OPEN, 2, 0);
       for (int i = 0; i < leading; i++)
         void'(push_write(unit_in_rows(0), 3, i == 0 ? d % 2 : 0));
@@ -1150,20 +1147,20 @@
         void'(push_write(unit_in_rows(0), 3));
       for (int i = 0; i < 80; i++)
         push_query(i % 4 == 3 ? u : unit_in_rows(1), i % 4 == 3 ? 2 : 3);
-      open_wait_length(1, waited);
       settle();
 
-      $display("nested: write through a waiting open %0d cycles after it, the open waited %0d cycles", d, waited);
+      $display("nested: write through a reopened handle %0d cycles after its open, the abort before the open waited %0d cycles",
+               d, waited);
       if (waited == 0)
-        fail($sformatf("write %0d cycles after a waiting open: the open found a free entry", d));
-      if (d == 0 && wr_accepts[0] != cmt_accepts[0])
-        fail("the write through handle 2 and its open were not accepted together");
-      for (int i = 0; i <= leading; i++)
-        if (wr_accepts[i] >= cmt_accepts[0] + 2 + waited)
-          fail($sformatf("write %0d of %0d, offered %0d cycles after the open of cycle %0d, was accepted in cycle %0d, after the open took effect",
-                         i + 1, leading + 1, d - 2 * (leading - i), cmt_accepts[0], wr_accepts[i]));
-      if (d > 0 && parked_writes != parked_before + 1)
-        fail($sformatf("the write through handle 2, %0d cycles after its open, was not parked by the waiting open", d));
+        fail($sformatf("write %0d cycles after a reopen: the abort of handle 2 found a free entry", d));
+      if (cmt_accepts.size() != 1 || wr_accepts.size() != leading + 5)
+        fail($sformatf("write %0d cycles after a reopen: %0d commands and %0d writes accepted, expected 1 and %0d",
+                       d, cmt_accepts.size(), wr_accepts.size(), leading + 5));
+      else
+        for (int i = 0; i <= leading; i++)
+          if (wr_accepts[i] - cmt_accepts[0] != d % 2 + 2 * i)
+            fail($sformatf("write %0d of %0d, offered %0d cycles after the open of cycle %0d, was accepted in cycle %0d",
+                           i + 1, leading + 5, d % 2 + 2 * i, cmt_accepts[0], wr_accepts[i]));
       push_query(u, 2);
       push_query(u, 0);
       settle();
@@ -1175,22 +1172,20 @@
     end
   endtask
 
-  // Query rate while opens wait: the CTU of the query stream must end within the cycle budget.
-  // Every handle holds about 860 / 12 units. After the 2,000th, 5,000th and 8,000th queries two
-  // handles are aborted and reopened, the second reopen waits for the first one's reclaim, and
-  // the advance comes with the 13,000th query. The CTU runs from its first query to the first
-  // query after the advance. With new_writes set, each reopened handle is written soon after its
-  // open, so that the write through the waiting one is parked while the queries go on.
-  task automatic case_waiting_open_rate(bit new_writes);
+  // Query rate with every entry in use: the CTU of the query stream must end within the cycle
+  // budget. Every handle holds about 860 / 12 units. After the 2,000th, 5,000th and 8,000th
+  // queries two handles are aborted and reopened. The first reopen takes the spare entry, so the
+  // second abort waits at the command port for the first one's reclaim, and the advance comes
+  // with the 13,000th query. The CTU runs from its first query to the first query after the
+  // advance. With new_writes set, each reopened handle is written soon after its open.
+  task automatic case_reopen_query_rate(bit new_writes);
     int marks[3] = '{2000, 5000, 8000};
     int offsets[3] = '{2, 9, 24};
     int units = 860 / versions + 1;
-    int waited;
     longint ctu_cycles;
     longint errors_before = query_errors;
-    longint parked_before = parked_writes;
-    string label = new_writes ? "query stream with waiting opens and writes through them"
-                              : "query stream with waiting opens";
+    string label = new_writes ? "query stream with reopens and writes through them"
+                              : "query stream with reopens";
 
     fresh_ctu();
     for (int h = 1; h < versions; h++)
@@ -1232,11 +1227,12 @@
         void'(push_write($urandom_range(255), 2 + 2 * k, offsets[k] - 2));
       end
 
-      open_wait_length(4 * k + 4, waited);
-      $display("nested: %s, the reopen of handle %0d after the %0dth query waited %0d cycles",
-               label, 2 + 2 * k, marks[k], waited);
-      if (waited == 0)
-        fail($sformatf("%s: the reopen of handle %0d found a free entry", label, 2 + 2 * k));
+      while (cmt_accepts.size() < 4 * k + 4)
+        tick();
+      $display("nested: %s, the abort of handle %0d after the %0dth query waited %0d cycles at the command port",
+               label, 2 + 2 * k, marks[k], cmt_waits[4 * k + 2]);
+      if (cmt_waits[4 * k + 2] == 0)
+        fail($sformatf("%s: the abort of handle %0d found a free entry", label, 2 + 2 * k));
     end
     while (qry_accepts.size() <= stream_target)
       tick();
@@ -1255,32 +1251,32 @@
       fail($sformatf("%s: %0d queries through handles that were not open", label, query_errors - errors_before));
     if (new_writes) begin
       foreach (marks[k]) begin
-        longint opened = cmt_accepts[4 * k + 3];
         longint first = cmt_accepts[4 * k + 1];
-        $display("nested: %s, writes %0d cycles after the open of handle %0d and %0d after the waiting open of handle %0d",
-                 label, wr_accepts[2 * k] - first, 1 + 2 * k, wr_accepts[2 * k + 1] - opened, 2 + 2 * k);
-        if (wr_accepts[2 * k + 1] - opened != offsets[k])
+        longint second = cmt_accepts[4 * k + 3];
+        $display("nested: %s, writes %0d cycles after the open of handle %0d and %0d after the open of handle %0d",
+                 label, wr_accepts[2 * k] - first, 1 + 2 * k, wr_accepts[2 * k + 1] - second, 2 + 2 * k);
+        if (wr_accepts[2 * k] - first != 3)
+          fail($sformatf("%s: the write through handle %0d, offered 3 cycles after its open, was accepted after %0d",
+                         label, 1 + 2 * k, wr_accepts[2 * k] - first));
+        if (wr_accepts[2 * k + 1] - second != offsets[k])
           fail($sformatf("%s: the write through handle %0d, offered %0d cycles after its open, was accepted after %0d",
-                         label, 2 + 2 * k, offsets[k], wr_accepts[2 * k + 1] - opened));
+                         label, 2 + 2 * k, offsets[k], wr_accepts[2 * k + 1] - second));
       end
-      if (parked_writes != parked_before + 3)
-        fail($sformatf("%s: %0d of the three writes through the waiting opens were parked", label,
-                       parked_writes - parked_before));
     end
     status_idle_check();
   endtask
 
-  // Write rate beside a parked write. While the reopen of handle 2 waits, writes through other
-  // handles come one every other cycle, and each must be accepted at the first cycle that allows
-  // it: with no write through handle 2, with one parked among them, and with one parked behind a
-  // write to an outside position, which is dropped and never parked. The units lie in rows 13 and
-  // 15, which no walk of the case reads.
-  task automatic case_write_rate_beside_park();
-    string labels[3] = '{"no write through the waiting handle", "one write parked among them",
-                         "one write parked after an outside one"};
-    longint parked_before;
+  // Write rate beside a reopen. With every entry in use after the reopen of handle 2, writes
+  // through other handles come one every other cycle, and each must be accepted at the first
+  // cycle that allows it: with no write through handle 2, with one through it among them, and
+  // with one through it behind a write to an outside position, which is dropped. The units lie in
+  // rows 13 and 15, which no walk of the case reads.
+  task automatic case_write_rate_beside_reopen();
+    string labels[3] = '{"no write through the reopened handle", "one write through it among them",
+                         "one write through it after an outside one"};
     int u;
     int gap;
+    int waited;
     foreach (labels[variant]) begin
       open_all_under_root(200);
       push_command(OP_ABORT, 1);
@@ -1290,7 +1286,6 @@
 
       u = unit_in_rows(0);
       clear_accepts();
-      parked_before = parked_writes;
       push_command(OP_OPEN, 2, 0);
       if (variant == 2) begin
         void'(push_write(256 + $urandom_range(48), 2, 1));
@@ -1302,6 +1297,7 @@
         if (variant == 1 && i == 9)
           void'(push_write(u, 2));
       end
+      command_wait_length(1, waited);
       while (wr_accepts.size() < (variant == 0 ? 32 : variant == 1 ? 33 : 34))
         tick();
       tick(2);
@@ -1310,16 +1306,14 @@
       for (int i = 1; i < wr_accepts.size(); i++)
         if (wr_accepts[i] - wr_accepts[i - 1] > gap)
           gap = int'(wr_accepts[i] - wr_accepts[i - 1]);
-      $display("nested: writes beside a waiting open, %s: %0d writes in %0d cycles, longest gap %0d cycles",
-               labels[variant], wr_accepts.size(), wr_accepts[$] - wr_accepts[0], gap);
+      $display("nested: writes beside a reopen, %s: %0d writes in %0d cycles, longest gap %0d cycles, cmt_ready low %0d cycles after the open",
+               labels[variant], wr_accepts.size(), wr_accepts[$] - wr_accepts[0], gap, waited);
       if (gap != 2)
-        fail($sformatf("writes beside a waiting open, %s: a write waited %0d cycles after the one before",
+        fail($sformatf("writes beside a reopen, %s: a write waited %0d cycles after the one before",
                        labels[variant], gap));
-      if (!open_waiting)
-        fail($sformatf("writes beside a waiting open, %s: the open took effect before the last write", labels[variant]));
-      if (parked_writes != parked_before + (variant == 0 ? 0 : 1))
-        fail($sformatf("writes beside a waiting open, %s: %0d writes parked", labels[variant],
-                       parked_writes - parked_before));
+      if (wr_accepts[0] != cmt_accepts[0] + 1)
+        fail($sformatf("writes beside a reopen, %s: the first write, offered in the cycle after the open, was accepted %0d cycles after it",
+                       labels[variant], wr_accepts[0] - cmt_accepts[0]));
       settle();
       push_query(u, 2);
       push_query(u, 0);
@@ -1332,26 +1326,27 @@
     end
   endtask
 
-  // Writes parked for a waiting open, at exact cycles. Every handle is open under the root and
+  // Writes through a reopened handle at exact cycles. Every handle is open under the root and
   // handle 1 holds 48 units of pointer-map bank 0, handle 2 another 16. After the aborts of
-  // handles 1 and 2 and the reopen of handle 1 on the spare entry, the reopen of handle 2 waits
-  // for the end of handle 1's reclaim. Handle 2 is reopened under handle 3, so that it can be
-  // committed. The trials' own traffic stays in pointer-map bank 3, where
-  // it never delays the walk, so the open takes effect in the same cycle after its acceptance in
-  // every trial. A first trial with nothing parked finds that cycle, since cmt_ready then rises
-  // in the cycle after it.
-  int park_effect = -1;
+  // handles 1 and 2 and the reopen of handle 1 on the spare entry, the abort of handle 2 waits for
+  // the end of handle 1's reclaim, and the reopen of handle 2 takes the entry that this frees.
+  // Every entry is then in use until handle 2's own reclaim ends, and cmt_ready rises in the
+  // cycle after. Handle 2 is reopened under handle 3, so that it can be committed. The trials'
+  // own traffic stays in pointer-map bank 3, where it never delays the reclaim, so cmt_ready
+  // rises at the same offset from the open in every trial. A first trial with no write finds
+  // that offset.
+  int reclaim_end = -1;
 
-  unit_data_t park_values[$];
-  unit_data_t park_root_values[2];
+  unit_data_t reopen_values[$];
+  unit_data_t reopen_root_values[2];
 
-  task automatic park_setup(int first, int second);
+  task automatic reopen_setup(int first, int second);
     fresh_ctu();
     for (int h = 1; h < versions; h++)
       push_command(OP_OPEN, h, 0);
     settle();
-    park_root_values[0] = push_write(first, 0);
-    park_root_values[1] = push_write(second, 0);
+    reopen_root_values[0] = push_write(first, 0);
+    reopen_root_values[1] = push_write(second, 0);
     for (int address = 0; address < 48; address++)
       void'(push_write(bank_unit(0, address), 1));
     for (int address = 48; address < 64; address++)
@@ -1369,18 +1364,18 @@
   // acceptance, then optionally its commit, and a query in every cycle from the next one on. The
   // queries read the first unit through handle 2 and both units through its parent, or only the
   // parent where handle 2 is committed. Returns the offsets of the accepted writes and of the rise
-  // of cmt_ready, and wr_ready by offset. The written data stays in park_values.
-  task automatic park_trial(int units[$], int offsets[$], bit commit, output int accepted[$],
-                            output int rise, output int parked, output bit ready[int]);
+  // of cmt_ready, and wr_ready by offset. The written data stays in reopen_values.
+  task automatic reopen_trial(int units[$], int offsets[$], bit commit, output int accepted[$],
+                              output int rise, output bit ready[int]);
     longint opened;
     int first = bank_unit(3, 10);
     int second = bank_unit(3, 11);
 
-    park_setup(first, second);
+    reopen_setup(first, second);
     push_command(OP_OPEN, 2, 3);
-    park_values.delete();
+    reopen_values.delete();
     foreach (units[i])
-      park_values.push_back(push_write(units[i], 2, i == 0 ? offsets[0] : offsets[i] - offsets[i - 1] - 1));
+      reopen_values.push_back(push_write(units[i], 2, i == 0 ? offsets[0] : offsets[i] - offsets[i - 1] - 1));
     if (commit)
       push_command(OP_COMMIT, 2);
     for (int i = 0; i < 400; i++) begin
@@ -1391,75 +1386,53 @@
     while (cmt_accepts.size() == 0)
       tick();
     opened = cmt_accepts[0];
-    while (open_rise_cycle <= opened || cycle < open_rise_cycle + 12) begin
+    rise = -1;
+    while (rise < 0 || cycle < opened + rise + 12) begin
       ready[int'(cycle - opened)] = wr_ready;
+      if (rise < 0 && cmt_ready && cycle > opened + 1)
+        rise = int'(cycle - opened);
       tick();
       if (cycle - opened > 2000) begin
-        fail("parked writes: the open did not take effect");
+        fail("reopen trials: cmt_ready did not rise after the reopen");
         finish_run();
       end
     end
-    rise = int'(open_rise_cycle - opened);
-    parked = open_rise_parked;
     accepted.delete();
     foreach (wr_accepts[i])
       accepted.push_back(int'(wr_accepts[i] - opened));
     settle();
   endtask
 
-  // Checks a trial against the cycle in which the open takes effect (park_effect): every write
-  // offered while the open waits with fewer than two parked is accepted when offered, the port
-  // stays open while one is parked and closed from the cycle after the open takes effect until
-  // cmt_ready rises, and cmt_ready rises only after the parked writes have entered, one every
-  // other cycle from the cycle after the open's effect, and wr_ready rises with it. With nothing
-  // else in the write pipeline it must rise within 8 cycles of the open's effect.
-  function automatic void park_trial_check(string label, int offsets[$], int accepted[$], int rise,
-                                           int parked, bit ready[int]);
-    int expected = 0;
-    int last = 0;
-    int earliest;
+  // Checks a trial against the offset at which handle 2's reclaim ends (reclaim_end): every write
+  // through the reopened handle is accepted when offered, wr_ready is high in every cycle that
+  // does not follow an accepted write, and cmt_ready rises when the reclaim ends, one cycle later
+  // at most where a write in the pipeline's first stage holds the walk's end.
+  function automatic void reopen_trial_check(string label, int offsets[$], int accepted[$], int rise,
+                                             bit ready[int]);
+    int low_offsets[$];
+    if (accepted.size() != offsets.size()) begin
+      fail($sformatf("%s: %0d of %0d writes accepted", label, accepted.size(), offsets.size()));
+      return;
+    end
     foreach (offsets[i])
-      if (offsets[i] <= park_effect && i < 2)
-        expected++;
-    for (int i = 0; i < expected; i++)
       if (accepted[i] != offsets[i])
         fail($sformatf("%s: write %0d offered %0d cycles after the open was accepted after %0d", label, i + 1,
                        offsets[i], accepted[i]));
-    if (parked != expected)
-      fail($sformatf("%s: %0d writes parked when cmt_ready rose, expected %0d", label, parked, expected));
-    if (expected >= 1) begin
-      int low_offsets[$];
-      int high_offsets[$];
-      last = expected == 1 ? park_effect : accepted[1] - 1;
-      for (int offset = accepted[0] + 2; offset <= last; offset++)
-        if (ready.exists(offset) && !ready[offset])
-          low_offsets.push_back(offset);
-      for (int offset = park_effect + 1; offset < rise; offset++)
-        if (ready[offset])
-          high_offsets.push_back(offset);
-      if (low_offsets.size() > 0)
-        fail($sformatf("%s: wr_ready low with one write parked and the open waiting, at offsets%s", label,
-                       offsets_text(low_offsets)));
-      if (high_offsets.size() > 0)
-        fail($sformatf("%s: wr_ready high after the open took effect and before cmt_ready rose, at offsets%s",
-                       label, offsets_text(high_offsets)));
-    end
-    $display("nested: %s, writes accepted at offsets%s, open in effect at %0d, cmt_ready rose at %0d, %0d parked",
-             label, offsets_text(accepted), park_effect, rise, parked);
-    earliest = park_effect + 1 + 2 * parked;
-    if (rise < earliest)
-      fail($sformatf("%s: cmt_ready rose %0d cycles after the open took effect, before %0d parked writes could enter",
-                     label, rise - park_effect, parked));
-    if (parked > 0 && !ready[rise])
-      fail($sformatf("%s: wr_ready still low when cmt_ready rose %0d cycles after the open took effect", label,
-                     rise - park_effect));
-    if (rise > park_effect + 8)
-      fail($sformatf("%s: cmt_ready rose %0d cycles after the open took effect, more than 8", label,
-                     rise - park_effect));
+    foreach (ready[offset])
+      if (offset >= 1 && !ready[offset] && !(offset - 1 inside {accepted}))
+        low_offsets.push_back(offset);
+    if (low_offsets.size() > 0)
+      fail($sformatf("%s: wr_ready low after the reopen with no write accepted in the cycle before, at offsets%s",
+                     label, offsets_text(low_offsets)));
+    $display("nested: %s, writes accepted at offsets%s, cmt_ready rose at %0d, the reclaim alone at %0d",
+             label, offsets_text(accepted), rise, reclaim_end);
+    if (rise < reclaim_end || rise > reclaim_end + 1)
+      fail($sformatf("%s: cmt_ready rose %0d cycles after the reopen, expected %0d or %0d", label, rise,
+                     reclaim_end, reclaim_end + 1));
   endfunction
 
   // The responses are checked against the model, so the model itself must hold the rule's answer
-  function automatic void park_model_check(string label, int unit, int ver, unit_data_t value);
+  function automatic void reopen_model_check(string label, int unit, int ver, unit_data_t value);
     if (model.view(ver, unit) !== value)
       fail($sformatf("%s: the model's view of unit %0d through handle %0d is not the expected write", label,
                      unit, ver));
@@ -1483,59 +1456,224 @@
     return text;
   endfunction
 
-  // Two writes of one unit parked through the waiting handle, each followed by queries through it
-  // and its parent. Then the second write offered from two cycles before the cycle in which the open
-  // takes effect to one cycle after it. Up to that cycle it is parked behind the first, so every
-  // later query through the handle returns its data, and after it the port is closed until the
-  // parked write has entered.
-  task automatic case_parked_order();
+  // Writes through the reopened handle, each followed by queries through it and its parent: the
+  // first write offered 0, 1 and 2 cycles after the open (at 0 the handle is still closed and the
+  // write is dropped), then two writes of one unit, and then the second of them offered from two
+  // cycles before the end of handle 2's reclaim to one cycle after it, where the walk's end meets
+  // the write. The later write wins in every case, and later queries through the handle return it.
+  task automatic case_reopen_write_order();
     int unit = bank_unit(3, 10);
     int accepted[$];
     int rise;
-    int parked;
     bit ready[int];
-    offset_sweep sweep = new("write parked behind another, offset from the cycle in which the open takes effect");
+    offset_sweep sweep = new("second write of one unit, offset from the end of the reclaim");
 
-    park_trial('{}, '{}, 0, accepted, rise, parked, ready);
-    park_effect = rise - 1;
-    $display("nested: parked writes, the reopen of handle 2 takes effect %0d cycles after its acceptance", park_effect);
-    if (park_effect < 30)
-      fail($sformatf("parked writes: the reopen of handle 2 took effect after %0d cycles, too soon for the trials",
-                     park_effect));
+    reopen_trial('{}, '{}, 0, accepted, rise, ready);
+    reclaim_end = rise;
+    $display("nested: reopen trials, cmt_ready rises %0d cycles after the reopen of handle 2, when its reclaim ends",
+             reclaim_end);
+    if (reclaim_end < 8)
+      fail($sformatf("reopen trials: cmt_ready rose %0d cycles after the reopen of handle 2, too soon for the trials",
+                     reclaim_end));
 
-    park_trial('{unit, unit}, '{3, 7}, 0, accepted, rise, parked, ready);
-    park_trial_check("two parked writes of one unit", '{3, 7}, accepted, rise, parked, ready);
-    park_model_check("two parked writes of one unit", unit, 2, park_values[1]);
-    park_model_check("two parked writes of one unit", unit, 3, park_root_values[0]);
+    for (int offset = 0; offset <= 2; offset++) begin
+      reopen_trial('{unit}, '{offset}, 0, accepted, rise, ready);
+      reopen_trial_check($sformatf("write offered %0d cycles after the reopen", offset), '{offset}, accepted, rise,
+                         ready);
+      if (offset == 0) begin
+        reopen_model_check("write offered with the reopen", unit, 2, reopen_root_values[0]);
+        reg_check('h8);
+        reg_write('h8, 'h3F);
+      end else begin
+        reopen_model_check($sformatf("write offered %0d cycles after the reopen", offset), unit, 2, reopen_values[0]);
+      end
+    end
+
+    reopen_trial('{unit, unit}, '{3, 7}, 0, accepted, rise, ready);
+    reopen_trial_check("two writes of one unit", '{3, 7}, accepted, rise, ready);
+    reopen_model_check("two writes of one unit", unit, 2, reopen_values[1]);
+    reopen_model_check("two writes of one unit", unit, 3, reopen_root_values[0]);
 
     for (int s = -2; s <= 1; s++) begin
-      park_trial('{unit, unit}, '{3, park_effect + s}, 0, accepted, rise, parked, ready);
-      park_trial_check($sformatf("second write offered %0d cycles from the open's effect", s),
-                       '{3, park_effect + s}, accepted, rise, parked, ready);
-      park_model_check($sformatf("second write offered %0d cycles from the open's effect", s), unit, 2,
-                       park_values[1]);
-      if (parked == 2)
-        sweep.note(accepted[1] - park_effect);
+      reopen_trial('{unit, unit}, '{3, reclaim_end + s}, 0, accepted, rise, ready);
+      reopen_trial_check($sformatf("second write offered %0d cycles from the end of the reclaim", s),
+                         '{3, reclaim_end + s}, accepted, rise, ready);
+      reopen_model_check($sformatf("second write offered %0d cycles from the end of the reclaim", s), unit, 2,
+                         reopen_values[1]);
+      if (accepted.size() == 2)
+        sweep.note(accepted[1] - reclaim_end);
     end
-    sweep_report(sweep, -2, 0);
+    sweep_report(sweep, -2, 1);
     status_idle_check();
   endtask
 
-  // The commit of the waiting handle, offered behind two parked writes of different units, is
-  // accepted when cmt_ready rises, and the parent sees both units from the next cycle. Had the
-  // commit overtaken a parked write, the write would find its handle closed and set the error bit.
-  task automatic case_commit_after_park();
+  // The commit of the reopened handle, offered behind two writes through it of different units,
+  // waits at the command port for the end of the reclaim and is accepted when cmt_ready rises. The
+  // parent then sees both units. Had the commit overtaken a write, the write would find its
+  // handle closed and set the error bit.
+  task automatic case_commit_after_reopen_writes();
     int accepted[$];
     int rise;
-    int parked;
     bit ready[int];
-    park_trial('{bank_unit(3, 10), bank_unit(3, 11)}, '{3, 7}, 1, accepted, rise, parked, ready);
-    park_trial_check("commit behind two parked writes", '{3, 7}, accepted, rise, parked, ready);
+    reopen_trial('{bank_unit(3, 10), bank_unit(3, 11)}, '{3, 7}, 1, accepted, rise, ready);
+    reopen_trial_check("commit behind two writes", '{3, 7}, accepted, rise, ready);
     if (cmt_accepts.size() != 2 || cmt_accepts[1] - cmt_accepts[0] != rise)
-      fail("parked writes: the commit was not accepted in the cycle in which cmt_ready rose");
-    park_model_check("commit behind two parked writes", bank_unit(3, 10), 3, park_values[0]);
-    park_model_check("commit behind two parked writes", bank_unit(3, 11), 3, park_values[1]);
+      fail("reopen trials: the commit was not accepted in the cycle in which cmt_ready rose");
+    reopen_model_check("commit behind two writes", bank_unit(3, 10), 3, reopen_values[0]);
+    reopen_model_check("commit behind two writes", bank_unit(3, 11), 3, reopen_values[1]);
     reg_check('h8);
+    status_idle_check();
+  endtask
+
+  // Write and query rates across reopens with every entry in use (the interface specification,
+  // Commit port). Every handle holds 852 / VERSIONS units (7i + 13h) mod 256, so that every entry
+  // but the spare is taken and a reclaim is long. Each reopen must wait at the command port,
+  // while writes through the root and through the reopened handle go in one every other cycle.
+  // In the second part queries of unit 1 through the root take pointer-map bank 1 in every
+  // cycle, so that the reclaim of handle 8 waits for them, and the root's writes use the other
+  // three banks. The queries start three cycles after the write of unit 33, which is in bank 1
+  // too: started with it, they would hold it at the head of the write queue, by the rule that
+  // queries come first, and the root's writes would queue behind it.
+  function automatic int spread_unit(int ver, int i);
+    return (7 * i + 13 * ver) % 256;
+  endfunction
+
+  // Cycles in the window in which wr_ready was low although no write was accepted in the cycle
+  // before, which the write port allows only for a full queue or a short pool
+  function automatic void write_rate_check(string label, longint from, longint to, longint lows[$]);
+    int low_offsets[$];
+    foreach (lows[i])
+      if (lows[i] >= from && lows[i] <= to)
+        low_offsets.push_back(int'(lows[i] - from));
+    if (low_offsets.size() > 0)
+      fail($sformatf("%s: wr_ready low in %0d cycles that followed no accepted write, at offsets%s from cycle %0d",
+                     label, low_offsets.size(), offsets_text(low_offsets), from));
+    for (int i = 1; i < wr_accepts.size(); i++)
+      if (wr_accepts[i] >= from && wr_accepts[i] <= to && wr_accepts[i] - wr_accepts[i - 1] != 2) begin
+        fail($sformatf("%s: write %0d accepted in cycle %0d, %0d cycles after the one before", label, i + 1,
+                       wr_accepts[i], wr_accepts[i] - wr_accepts[i - 1]));
+        break;
+      end
+  endfunction
+
+  function automatic void reopen_waits_text(string label, int handles[4]);
+    $display("nested: %s, cmt_ready low before the abort of %0d: %0d cycles, the open of %0d: %0d, the abort of %0d: %0d, the open of %0d: %0d",
+             label, handles[0], cmt_waits[0], handles[1], cmt_waits[1], handles[2], cmt_waits[2], handles[3],
+             cmt_waits[3]);
+    if (cmt_accepts[1] - cmt_accepts[0] != 2 || cmt_accepts[3] - cmt_accepts[2] != 2)
+      fail($sformatf("%s: an open was not accepted in the second cycle after its abort, with an entry free", label));
+    if (cmt_waits[2] < 10)
+      fail($sformatf("%s: the abort of handle %0d waited %0d cycles, though the reopen of handle %0d took the last free entry",
+                     label, handles[2], cmt_waits[2], handles[1]));
+  endfunction
+
+  task automatic case_reopen_write_rate();
+    int units = 852 / versions;
+    int held[$];
+    longint lows[$];
+    longint from;
+    longint to;
+    longint rise;
+    int waited;
+    string label;
+
+    core_reset();
+    tick(2);
+    clear_accepts();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, 0);
+    settle();
+    for (int i = 1; i < cmt_accepts.size(); i++)
+      if (cmt_accepts[i] - cmt_accepts[i - 1] != 2)
+        fail($sformatf("write rate across reopens: open %0d accepted %0d cycles after the one before", i + 1,
+                       cmt_accepts[i] - cmt_accepts[i - 1]));
+    for (int h = 0; h < versions; h++)
+      for (int i = 0; i < units; i++)
+        void'(push_write(spread_unit(h, i), h));
+    settle();
+    tick(100);
+
+    // part 1: writes through handle 4 from the cycle after its open, then through the root
+    label = "write rate across reopens, part 1";
+    clear_accepts();
+    wr_gate_commands = commands_total + 4;
+    push_command(OP_ABORT, 3);
+    push_command(OP_OPEN, 3, 0);
+    push_command(OP_ABORT, 4);
+    push_command(OP_OPEN, 4, 0);
+    void'(push_write(11, 4));
+    void'(push_write(48, 4));
+    for (int i = 0; i < units; i++)
+      void'(push_write(spread_unit(0, i), 0));
+    rise = -1;
+    while (wr_fifo.size() != 0 || wr_valid || rise < 0) begin
+      tick();
+      if (cmt_accepts.size() == 4 && !wr_ready && last_wr_accept != cycle - 1 && (wr_fifo.size() != 0 || wr_valid))
+        lows.push_back(cycle);
+      if (cmt_accepts.size() == 4 && cmt_ready && rise < 0)
+        rise = cycle;
+    end
+    from = cmt_accepts[3] + 1;
+    to = last_wr_accept;
+    waited = int'(rise - cmt_accepts[3] - 2);
+    settle();
+    reopen_waits_text(label, '{3, 3, 4, 4});
+    $display("nested: %s, %0d writes in cycles %0d to %0d after the open of handle 4, cmt_ready low %0d cycles after it",
+             label, wr_accepts.size(), wr_accepts[0] - cmt_accepts[3], to - cmt_accepts[3], waited);
+    if (wr_accepts[0] != from)
+      fail($sformatf("%s: the write through handle 4, offered in the cycle after its open, was accepted %0d cycles after it",
+                     label, wr_accepts[0] - cmt_accepts[3]));
+    write_rate_check(label, from, to, lows);
+
+    // part 2: the same with the query stream
+    label = "write rate across reopens, part 2";
+    for (int i = 0; i < units; i++)
+      if (((spread_unit(0, i) >> 4) & 1) * 2 + (spread_unit(0, i) & 1) != 1)
+        held.push_back(spread_unit(0, i));
+    clear_accepts();
+    lows.delete();
+    wr_gate_commands = commands_total + 4;
+    qry_gate_commands = commands_total + 4;
+    push_command(OP_ABORT, 7);
+    push_command(OP_OPEN, 7, 0);
+    push_command(OP_ABORT, 8);
+    push_command(OP_OPEN, 8, 0);
+    void'(push_write(33, 8));
+    void'(push_write(70, 8));
+    for (int i = 0; i < 1500; i++)
+      push_query(1, 0, i == 0 ? 3 : 0);
+    for (int i = 0; i < 760; i++)
+      void'(push_write(held[i % held.size()], 0));
+    rise = -1;
+    while (qry_fifo.size() != 0 || qry_valid) begin
+      tick();
+      if (cmt_accepts.size() == 4 && !wr_ready && last_wr_accept != cycle - 1)
+        lows.push_back(cycle);
+      if (cmt_accepts.size() == 4 && cmt_ready && rise < 0)
+        rise = cycle;
+    end
+    from = cmt_accepts[3] + 1;
+    to = last_qry_accept;
+    wr_fifo.delete();
+    while (rise < 0) begin
+      tick();
+      if (cmt_ready)
+        rise = cycle;
+    end
+    waited = int'(rise - cmt_accepts[3] - 2);
+    settle();
+    reopen_waits_text(label, '{7, 7, 8, 8});
+    $display("nested: %s, %0d queries in cycles %0d to %0d after the open of handle 8, %0d writes, cmt_ready low %0d cycles after it",
+             label, qry_accepts.size(), qry_accepts[0] - cmt_accepts[3], to - cmt_accepts[3], wr_accepts.size(), waited);
+    if (wr_accepts[0] != from || qry_accepts[0] != from + 3)
+      fail($sformatf("%s: the write through handle 8 and the first query, offered 1 and 4 cycles after its open, were accepted %0d and %0d cycles after it",
+                     label, wr_accepts[0] - cmt_accepts[3], qry_accepts[0] - cmt_accepts[3]));
+    if (qry_accepts[$] - qry_accepts[0] != qry_accepts.size() - 1)
+      fail($sformatf("%s: %0d queries took %0d cycles", label, qry_accepts.size(), qry_accepts[$] - qry_accepts[0] + 1));
+    write_rate_check(label, from, to, lows);
+    query_all(8, 0);
+    query_all(0, 0);
+    settle();
     status_idle_check();
   endtask
 
@@ -1656,7 +1794,7 @@
     query_all(upper, 0);
     settle();
 
-    // the fold's direction, seen as the wait of an open for the fold's entry
+    // the fold's direction, seen as the wait of a commit for the fold's entry
     command(OP_ABORT, deep);
     command(OP_ABORT, upper);
     command(OP_OPEN, upper, upper - 1);
@@ -1776,12 +1914,13 @@
     case_fold_end_with_queued_write();
     status_idle_check();
     upper_slot_walks();
-    case_write_behind_waiting_open();
-    case_waiting_open_rate(0);
-    case_waiting_open_rate(1);
-    case_write_rate_beside_park();
-    case_parked_order();
-    case_commit_after_park();
+    case_write_after_reopen();
+    case_reopen_query_rate(0);
+    case_reopen_query_rate(1);
+    case_write_rate_beside_reopen();
+    case_reopen_write_order();
+    case_commit_after_reopen_writes();
+    case_reopen_write_rate();
   endtask
 
   // Advance with folds and reclaims pending (R5), and the ports during it
