@@ -80,11 +80,12 @@ that covers each case. The protocol models are described in the protocol model d
      - ``cmt_ready`` that depends on the handle that an open names has 95 ps of budget against
        about 200 ps needed, and holding it low while walks run costs over 1,000 cycles a CTU.
      - high
-     - A one-place command register drives ``cmt_ready`` from its full flag only. An open that
-       finds no free entry waits there, and the writes through its handle are parked beside the
-       write pipeline, so the query port keeps running.
-     - placed timing of every ready output; ``nested`` (an open that waits, with writes and
-       queries to the new handle behind it)
+     - A one-place command register drives ``cmt_ready`` from its full flag and a registered
+       free-entry flag, neither of which depends on the command. The port takes no command while
+       no entry is free, so an open never waits inside the block and the query and write ports
+       keep running.
+     - placed timing of every ready output; ``nested`` (reopens that wait for an entry at the
+       command port, with writes and queries to the new handle behind them)
    * - R9
      - A ready output accepts a transfer at the reset edge, so an open presented while
        ``rst_n`` falls is lost.

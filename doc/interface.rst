@@ -140,8 +140,8 @@ written the unit follow it. The handle's parent and siblings do not see it until
 
 The write port accepts at most one write every other cycle: ``wr_ready`` is low in the cycle after a
 write is accepted. It is also low for the whole of an advance, while the block's write queue is
-full, while fewer than four slots of the state pool are free beside one for each parked write, and
-around the writes parked for a waiting open (see Commit port), and at no other time. The queue can
+full and while fewer than four slots of the state pool are free, and at no other time. Commands
+never hold it, so writes keep their rate whatever the number of entries in use. The queue can
 fill while the query port is idle, when a write follows another to the same unit within a few cycles
 (the unit's pointer word is locked from the first write's read to its write-back) or meets a
 background walk's accesses to its bank. Two writes to one unit through one handle take effect in the
@@ -160,16 +160,16 @@ first time, in its own version, takes one slot until the version is committed in
 frees the parent's older slot for that unit) or aborted (which frees all its slots), or until the
 next advance. During a commit's background fold, a write through the parent to a unit that the
 parent held before the commit also takes a slot of its own until the fold reaches that unit. A write
-that finds fewer than four free slots, beside one for each parked write (see Commit port), waits at
-the port with ``wr_ready`` low. Commands are still accepted meanwhile, so mode decision can always
-free slots with an abort. A search can keep 917 distinct units in flight, and the write of the 918th
-waits until a command frees slots.
+that finds fewer than four free slots waits at the port with ``wr_ready`` low. The command port does
+not depend on slots, so mode decision can always free slots with an abort. A search can keep 917
+distinct units in flight, and the write of the 918th waits until a command frees slots.
 
 Commit port
 -----------
 
 The commit port carries one version command per transfer. ``cmt_ready`` is a register that is
-high when the command register is empty, so at most one command is accepted every other cycle.
+high when the command register is empty and an internal entry is free (see below), so at most one
+command is accepted every other cycle.
 
 ===========  ============================================================================
 ``cmt_op``   command
@@ -193,24 +193,16 @@ command takes effect before it. For example, a write through handle 3 and the co
 accepted together leave the written unit in the parent's view, and a write through handle 3
 accepted one cycle after the commit of handle 3 is dropped as a write to a closed handle.
 
-The block has ``VERSIONS`` + 1 internal entries for versions. A commit or an abort leaves work to
-finish in the background, and its entry returns only when that work ends. A legal open that finds
-no free entry waits: the command stays in the command register and ``cmt_ready`` stays low until
-the open takes effect, in the cycle in which an entry returns. The query port and writes through
-other handles keep their rates meanwhile. Queries through the new handle see its parent's view
-and the writes through it, exactly as if the open had taken effect. An illegal open never waits.
-A closed handle number can be opened again by the next command.
-
-Writes through the handle of a waiting open are accepted as usual and parked in the block, two at
-most, and ``wr_ready`` is low while two are parked and the open still waits. A write through that
-handle accepted while earlier ones are parked, even in the cycle in which the open takes effect,
-is parked behind them. From the cycle after the open takes effect, the parked writes enter the
-write pipeline in order, one every other cycle, each when the pipeline's first stage is free and
-the write queue has room. ``wr_ready`` is low from the cycle after the open takes effect, and
-``wr_ready`` and ``cmt_ready`` rise in the second cycle after the last parked write has entered.
-For example, with one write parked and none accepted in cycle *w*, an open that takes effect in
-cycle *w* lets the parked write enter in cycle *w* + 1, and both readies are high in cycle
-*w* + 3. With no write parked, ``cmt_ready`` rises in the cycle after the open takes effect.
+The block has ``VERSIONS`` + 1 internal entries for versions. An open takes a free entry, and a
+commit or an abort leaves work to finish in the background, so its entry returns only when that
+work ends. ``cmt_ready`` is low while no entry is free once the command in hand has taken
+effect, and it rises in the cycle after an entry returns. Every accepted open therefore takes
+effect in the cycle after its acceptance, and writes through the new handle are ordinary writes
+from then on. A search that keeps every entry busy waits at the command port only, and the query
+and write ports keep their rates. For example, with handles 0 to 11 open, an abort of 3 and a new
+open of 3 take the last free entry, so ``cmt_ready`` stays low until the reclaim of 3's old entry
+ends, and the next command is accepted in the cycle after at the earliest. A closed handle
+number can be opened again by the next command.
 
 Advance
 ~~~~~~~
@@ -225,10 +217,11 @@ the above row loaded during the CTU the current one. The next above row starts e
 
 An advance counts from its acceptance to the first cycle in which the ports are open again. It first
 waits for the write input register, the write queue and the line-buffer input places to empty, and
-for the bottom-row stream of the previous advance to end (see Line-buffer output). The rest takes 42
-cycles on an idle block after reset and 48 with slots held. Writes just before the advance add their
-drain: one accepted in the advance's own cycle makes it 52 cycles, and the testbench's workload runs
-measure up to 53. These figures are measured, and no bound has been derived for the drain.
+for the bottom-row stream of the previous advance to end (see Line-buffer output). Apart from the
+wait for the stream, an advance takes 42 to 77 cycles. The longest case needs writes to one unit
+through four handles queued just before the advance, behind a pointer-map bank that queries kept
+busy, together with pool-bank conflicts between the internal reads and the copies. When the advance
+has to wait for the stream, the ports open at most 59 cycles after the stream's last transfer.
 
 Line-buffer input
 -----------------
@@ -278,8 +271,8 @@ address    name               access  reset    contents
 =========  =================  ======  =======  ================================================
 0x0000     ``ID``             RO      see      0x4E435300 + ``VERSIONS``
 0x0004     ``STATUS``         RO      see      [10:0] free slots (920 after reset),
-                                               [20:16] open handles (1 after reset; may lag
-                                               a waiting open or a running advance),
+                                               [20:16] open handles (1 after reset and
+                                               during an advance),
                                                [24] background walk busy, [25] advance busy
 0x0008     ``ERROR``          RW1C    0        sticky error bits: [0] ``query``, [1] ``write``,
                                                [2] ``open``, [3] ``commit``, [4] ``abort``,

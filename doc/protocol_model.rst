@@ -96,11 +96,10 @@ starts on the bank before its write-back and queries read the write-back registe
 queue has one place instead of four, and the quarantine keeps one slot and releases it early only
 when no slot is free. The port rule for free slots is one slot, because in this model a write takes
 its slot at stage 1 before another write can be accepted. The specification's four slots cover
-the registered free count of the real pipeline. The write port is held while an open waits for a
-free entry, because a write behind such an open would otherwise hold up the walk end that frees
-the entry. The RTL instead parks the writes through the waiting handle beside the pipeline and
-keeps the port open (specification, Write pipeline). The models do not have the parking, so it is
-covered by the testbench alone.
+the registered free count of the real pipeline. In the model an open that finds no free entry
+waits, with the write port held, because a write behind such an open would otherwise hold up the
+walk end that frees the entry. The RTL takes no command while no entry is free, so it never reaches
+that state of the model, which explores more than the RTL can do there.
 
 The RTL's fold rule fits in five minutes at six slots. Either direction at every walk start does
 not (it passed 7.3 million states at the limit), so it is run at five slots, where it covers every

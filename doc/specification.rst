@@ -21,19 +21,20 @@ Sizes and budgets
 Cycle budget per CTU
 ~~~~~~~~~~~~~~~~~~~~
 
-A 1080p frame is 30 x 17 = 510 CTUs of 64x64. Four cameras at 60 frames per second give
-122,400 CTUs per second, split over two pipes, so each scoreboard closes 61,200 CTUs per second.
-At 800 MHz that leaves 800e6 / 61,200 = 13,071.9 cycles, so a CTU may take at most 13,071. Mode
-decision issues about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline
-latency, the advance and any stall. The advance takes 42 to 53 cycles (the drain of the writes
-in flight, 32 internal reads, six cycles of pipeline, the last copies and the one-cycle clear, see
-Advance), and queries stop only during the advance. Writes, commands, background walks, opens
-that wait for a free entry and the writes parked for them leave the query port running, so the
-budget holds whatever the number of entries in use. The testbench's workload run measures the
-figure (``FIGURE ctu_cycles``) and the goal is 13,071. The margin is small: with the RTL of
-commit bbb6d01, ``scripts/run_bench.sh`` gives 13,045 cycles for the workload run's CTU, and 13,041
-for the nested run's CTU with every handle in use, three opens that wait for an entry and writes
-through each of them.
+A 1080p frame is 30 x 17 = 510 CTUs of 64x64. Four cameras at 60 frames per second give 122,400 CTUs
+per second, split over two pipes, so each scoreboard closes 61,200 CTUs per second. At 800 MHz that
+leaves 800e6 / 61,200 = 13,071.9 cycles, so a CTU may take at most 13,071. Mode decision issues
+about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline latency, the advance
+and any stall. The interface specification (Advance) gives the advance's length, and queries stop
+only during the advance. Writes, commands and background walks leave the query and write ports
+running, and a search that keeps every entry busy waits at the command port only, so the number of
+entries in use does not change the budget. The testbench's workload run measures the figure
+(``FIGURE ctu_cycles``) and the goal is 13,071. The margin is small: with the RTL of commit 57b938d,
+``scripts/run_bench.sh`` gives 13,047 cycles for the workload run's CTU, and 13,043 for the nested
+run's CTU with every handle in use, three reopens that wait for an entry at the command port and
+writes through each of them. The testbench's runs measure advances of 42 to 53 cycles. The longest
+advance, 77 cycles, overruns the 71, so a CTU of 13,000 queries whose advance meets writes to one
+unit through four handles and pool-bank conflicts between its reads and copies takes 13,076 cycles.
 
 Latency
 ~~~~~~~
@@ -86,10 +87,10 @@ not its rate. The value is chosen after the first synthesis to come nearest to 5
 instances. The synthesised netlist had 100,354 cells at ``VERSIONS`` = 16 (flow synthesis of commit
 023b5cd), far above the target at any value in the range, so the release uses the smallest accepted
 value, 12. The workload run then closes a CTU in 13,045 cycles, 26 under the budget (see Cycle
-budget), and a search can nest eleven candidates below the root. With every handle in use, an open
-can find all entries taken, by open handles and by closed ones whose background walks have not
-ended. It then waits in the command register, and only the command port stops. Writes through its
-handle are parked (see Write pipeline), so the number of entries limits nesting and never the query
+budget), and a search can nest eleven candidates below the root. With every handle in use, all
+entries can be taken, by open handles and by closed ones whose background walks have not ended. The
+command port then takes no command until an entry returns, so an open never waits inside the block
+and the query and write ports keep their rates. The number of entries limits nesting and never the
 rate.
 
 Size
@@ -155,9 +156,9 @@ Open
 
 An open of handle *c* under parent *p* takes a free entry *n*, sets its parent to *p*'s top entry
 *t*, its ancestor row to *t*'s with bit *n* added, and makes *n* both the top and the base of *c*.
-Row *n* is already clear, because rows are cleared when entries are freed. An open that finds no
-free entry waits in the command register, and meanwhile the query's lookup maps *c* to *p*'s top
-entry, so a query through *c* sees *p*'s view.
+Row *n* is already clear, because rows are cleared when entries are freed. The command port takes
+a command only while an entry is free once the command in hand has taken effect, so an open always
+finds one and takes effect in the cycle after its acceptance.
 
 Commit
 ~~~~~~
@@ -261,9 +262,9 @@ one slot is freed per cycle, because only the single running walk frees slots. A
 pool at most three cycles after it resolves, so a query that resolved before a commit or abort
 still reads the data that it resolved to.
 
-The write port is held when fewer than four slots are free, beside one for each parked write (see
-Write pipeline). Every accepted write that needs a new slot then finds one in its first stage, so a
-write never waits for a slot inside the block, and an abort is never blocked behind a write.
+The write port is held when fewer than four slots are free. Every accepted write that needs a new
+slot then finds one in its first stage, so a write never waits for a slot inside the block, and an
+abort is never blocked behind a write.
 
 The free-slot count (``STATUS``) is exact in every cycle. Inside, the count register takes a take
 one cycle late from a flop of its own, and the output subtracts that flop, because the take comes
@@ -336,21 +337,6 @@ and then its pool access, each in a cycle in which the query pipeline leaves tha
 port accepts a write every other cycle and only when the queue has room (counted without that
 cycle's departure, which is slightly conservative), so stage 1 never waits.
 
-A write through the handle of an open that waits for a free entry has no entry to go to. It is
-parked instead, in one of two places beside the pipeline that hold its unit and data, and the port
-goes on taking writes through other handles until both places are full. The port keeps one free
-slot back for each parked write, beside its usual four, because the command port stays closed
-until the parked writes have entered, so no abort could free one for them. A query through that
-handle compares its unit with the parked writes at acceptance, and a hit on the younger matching
-place wins over everything else, because that handle has nothing younger anywhere. From the cycle
-after the open takes effect, the parked writes re-enter at stage 0 in order, in cycles in which
-stage 1 is free, and they then map the new entry. The write port is closed from that cycle until
-the last has entered, so an unpark never meets a write from the port, and the command port until
-the parked writes have passed stage 1, so no command can close the handle under them. A write
-through the handle that arrives while others are still parked is parked behind them, so two
-writes to one unit keep their order. A parked write is not in flight, so walk steps do not wait
-for it, and the walks that free the open's entry can end.
-
 Forwarding. A query resolving in stage 1 compares its unit with every write in the queue. A queued
 write to the query's unit whose entry is among the query's candidates counts as a candidate, and
 if such a write's entry is the owner, the query takes the data of the youngest such write and
@@ -398,12 +384,14 @@ Advance
 An advance holds ``qry_ready``, ``wr_ready``, ``lbi_ready`` and ``cmt_ready`` low from the cycle
 after its acceptance. It waits until the write input register, the write queue and the line-buffer
 input places are empty and the previous bottom-row stream has ended. It then sends 32 internal
-queries through the query pipeline on handle 0, one per cycle: the 16 units of the bottom row and
-the 16 units of the right column, so that the corner unit 255 is read once for each of its two
-copies. Their stage-5 data goes to the write queue and to the idle line-buffer input places as
-copies into reserved slots instead of the response buffer: bottom-row units to the bottom-row copy,
-right-column units to the left column. The advance takes 42 to 53 cycles in all (see the interface
-specification, Advance). When the last copy has been written, one cycle resets the version table
+queries through the query pipeline on handle 0: the 16 units of the bottom row and the 16 units
+of the right column, so that the corner unit 255 is read once for each of its two copies. Their
+stage-5 data goes to the write queue and to the idle line-buffer input places as copies into
+reserved slots instead of the response buffer: bottom-row units to the bottom-row copy,
+right-column units to the left column. The queries go out one per cycle while fewer than eight
+copies are held or in flight, so a copy that waits for a pool bank read by a later query can pause
+them. The interface specification (Advance) gives the length of the
+whole advance. When the last copy has been written, one cycle resets the version table
 (entry 0 for the root, all other entries free, every row and every pending walk cleared), the free
 map (all 920 slots free) and the quarantine, swaps the above-row buffers, marks the left column and
 the bottom-row copy valid, and starts the bottom-row stream. The ports open again in the next cycle,

@@ -29,13 +29,12 @@ ordering          same-cycle rules, queries 0 to 4 cycles after a write, command
                   queued writes to one unit, a write through the parent to the unit that a
                   reverse fold copies in every cycle until the walk is idle
 nested            nested commits over three levels, abort after a child's commit, full nesting
-                  with commit and reopen, an open that waits, writes during folds, both fold
-                  directions, folds and a reclaim of slots at bank addresses of 128 and above
-                  beside a nearly full pool, a write through the handle of a waiting open 0 to
-                  24 cycles after it, a CTU of 13,000 queries one per cycle with every handle
-                  open and three reopens that wait, run once without and once with writes
-                  through the reopened handles, each of which must end within 13,071 cycles,
-                  and the parked-write cases below
+                  with commit and reopen, writes during folds, both fold directions, folds and a
+                  reclaim of slots at bank addresses of 128 and above beside a nearly full pool,
+                  and the reopen cases below with every entry in use, among them a CTU of 13,000
+                  queries one per cycle with every handle open and three pairs of reopens, run
+                  once without and once with writes through the reopened handles, each of which
+                  must end within 13,071 cycles
 backpressure      ``rsp_ready`` low for 1 to 40 cycles under full traffic, ``lbo_ready`` bursts,
                   gaps on ``lbi_valid``
 advance           advance with folds and reclaims pending, transfers during and after it, an
@@ -56,63 +55,146 @@ power_up          the register port's request state deposited as a write of 0 to
 random (2 seeds)  legal and illegal traffic with back-pressure and occasional resets
 ================  ============================================================================
 
-In the first cycle with ``lbi_ready`` high after an advance the bench requires ``wr_ready`` high.
+In the first cycle with ``lbi_ready`` high after an advance the bench requires ``wr_ready`` and
+``cmt_ready`` high, and ``cmt_ready`` must be low from the cycle after the advance's acceptance
+until then.
 
-Parked writes
-~~~~~~~~~~~~~
+Ready rules and entries
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A write through the handle of an open that waits for a free entry is parked beside the write
-pipeline, and both ports keep their rates. The bench cannot see the park, so it follows it from
-the ports. The first write through the waiting handle to an inside unit, accepted after the open,
-is parked when ``cmt_ready`` is still low in the next cycle, because an open that takes effect
-with nothing parked raises ``cmt_ready`` in the cycle after. Every later write through the handle
-is parked behind it until ``cmt_ready`` rises. In every run the bench then requires:
+The block has ``VERSIONS`` + 1 entries, and a commit or an abort returns its entry only when its
+walk ends. With every handle open, a reopen can therefore find no entry free after it. An open
+never waits inside the block. ``cmt_ready`` stays low instead, so the next command waits at the
+port, and writes through the reopened handle are ordinary writes from the cycle after its open.
+
+The bench cannot see a walk end, so it follows the walks from the ports. It keeps the walks of the
+legal commits and aborts in a list, oldest first, because one walk runs at a time and they end in
+order. A walk leaves the list when ``cmt_ready`` is high with more walks listed than the free
+entry allows (``VERSIONS`` less the open handles), or when its bound runs out. The bound is 40
+cycles plus 6 for every unit of the rows that the walk can read (the aborted handle's units, or
+the winner's and the parent's for a fold), counted from the end of the walk before it. It grows by
+one cycle for every cycle within 4 cycles of an accepted query or 12 of a line-buffer transfer,
+because those can take the walk's banks, and by 4 for every accepted write. The list also holds the
+slots that each walk frees, which count as free 10 cycles after the walk leaves it, and one slot
+for every write that the model takes as an overwrite while a walk is listed, because such a write
+can take a slot of its own until a fold reaches its unit.
+
+The write queue is followed the same way. A write counts as queued until 6 cycles after its
+acceptance and 2 after the write before it, 8 more behind a queued write of its own unit (the
+pointer word stays locked) and 2 more while a fold is listed. Cycles near queries and line-buffer
+transfers move these bounds too.
+
+In every run the bench then requires:
 
 - ``qry_ready`` high whenever ``rsp_ready`` has been high for 16 cycles and no advance is running
-- ``wr_ready`` low while two writes are parked and ``cmt_ready`` is low
-- ``wr_ready`` low in the cycle before ``cmt_ready`` rises after an open with parked writes
+- ``cmt_ready`` low, outside an advance and the cycle after an accepted command, only while the
+  open handles and the listed walks together reach ``VERSIONS`` + 1
+- ``wr_ready`` low only in the cycle after an accepted write, during an advance, while four
+  writes can be queued, or while fewer than five slots can be free by the model's count less the
+  slots that the listed walks hold
 
-The reference model applies every write at its acceptance, so it already gives the answers of a
-park: a query through the waiting handle returns the youngest parked write of its unit, and other
-handles do not see it. The nested run checks the model's views at the end of each trial below.
+We checked these bounds against the block's own walk count, write-queue count and free-slot count
+with a scratch copy of the bench that read them from inside the design, in the runs of
+``scripts/run_bench.sh`` and in ``backpressure``, ``resets`` and ``random`` with seeds 1 to 10. No
+bound was crossed. The rules are sound but loose. Under a steady query stream every accepted write
+stays counted as queued, so the ``wr_ready`` rule then catches a port that stops before four
+writes have gone in, but not one that only slows. A walk's bound is several times its real length
+(a reclaim of 71 units runs 72 cycles against a bound of at least 466), so ``cmt_ready`` may stay
+low that long after a walk has ended, and the list mostly shrinks when ``cmt_ready`` is seen high.
+The summary line of each run counts the cycles in which each rule left no reason for a low ready:
 
-The cycle in which the open takes effect cannot be seen from the ports once a write is parked, so
-the exact cases make it repeatable. Every handle is open under the root, handles 1 and 2 hold 64
-units of pointer-map bank 0 between them, and after their aborts and the reopen of handle 1 the
-reopen of handle 2 waits for handle 1's reclaim. The trials' queries and writes stay in
-pointer-map bank 3, so they never delay the walk. A first trial with nothing parked gives the
-cycle (47 cycles after the open's acceptance), and the other trials are checked against it.
+================  ===============  ======================  =======================
+run               cycles (about)   ``wr_ready`` held high  ``cmt_ready`` held high
+================  ===============  ======================  =======================
+workload          40,000           572                     35,172
+nested            130,000          71,977                  117,095
+random, seed 1    25,600           236                     20,540
+================  ===============  ======================  =======================
+
+With the check made on a scratch copy of the RTL whose ``cmt_ready`` also stays low while exactly
+one entry is free, the nested run fails at cycle 14,470 and the workload run at cycle 4,168
+(``cmt_ready low with at most 12 of 13 entries in use``). With ``cmt_ready`` high during an advance,
+or low in the cycle after one, the advance run fails at its first advance.
+
+Reopens with every entry in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases of the nested run check the rule at exact cycles. Every handle is open under the root,
+so only one entry is spare. A reopen takes it, and the next abort waits at the command port until
+the reclaim of the first one ends.
 
 ==========================  ================================================================
 case                        requirement
 ==========================  ================================================================
-CTU with writes             the query-stream CTU above, with a write through each reopened
-                            handle 3 cycles after its open and through each waiting one 2, 9
-                            and 24 cycles after its open, which must end within 13,071 cycles
-write rate                  while the open waits, 32 writes through other handles, alone,
-                            with a parked write among them, and with a parked write after a
+write after a reopen        the abort of handle 2 waits for handle 1's reclaim of 200 units,
+                            then writes through handle 3 and one through the reopened handle
+                            2, 0 to 24 cycles after its open, are each accepted when offered
+                            (at 0 together with the open, so the write is dropped as a write
+                            to a closed handle)
+CTU with reopens            the query-stream CTU above, in which the second abort of each pair
+                            must wait, with a write through the first reopened handle 3 cycles
+                            after its open and through the second 2, 9 and 24 cycles after its
+                            open, each accepted when offered, and the CTU within 13,071 cycles
+write rate                  after a reopen, 32 writes through other handles, alone, with one
+                            through the reopened handle among them, and with one behind a
                             dropped write to an outside position, all one every other cycle
-two parked writes           two writes of one unit 4 cycles apart, both parked and accepted
-                            when offered, queries through the handle and its parent in every
-                            cycle
-parked behind               the second write offered 2, 1 and 0 cycles before the open takes
-                            effect is parked behind the first, and 1 cycle after it waits
-                            until the port reopens, and later queries return the second
-commit behind the park      a commit of the waiting handle offered behind two parked writes
-                            is accepted when ``cmt_ready`` rises, and the parent then sees
-                            both writes with no write error
+writes through the          handle 2's reclaim keeps ``cmt_ready`` low after its reopen, and
+reopened handle             ``cmt_ready`` must rise at the same offset as in a trial with no
+                            write, or one cycle later, in trials with a write offered 0, 1 and 2
+                            cycles after the open, two writes of one unit 4 cycles apart, and
+                            the second of them offered from 2 cycles before the reclaim's end to
+                            1 cycle after it; every write is accepted when offered, ``wr_ready``
+                            is high in every cycle that follows no accepted write, and queries
+                            through the handle and its parent in every cycle return the later
+                            write
+commit behind the writes    a commit of the reopened handle offered behind two writes through it
+                            is accepted when ``cmt_ready`` rises, and the parent then sees both
+                            writes with no write error
+write rate across reopens   see below
 ==========================  ================================================================
 
-In every exact trial ``wr_ready`` must be high from the second cycle after a parked write until
-the open takes effect while one write is parked, and low from the cycle after the open takes
-effect until ``cmt_ready`` rises. The parked writes enter from the cycle after the open takes
-effect, one every other cycle, so with *p* writes parked ``cmt_ready`` must rise no sooner than
-1 + 2 *p* cycles after it, together with ``wr_ready``, and within 8.
+The last case reproduces the fault of the earlier design, in which an open that found no entry
+waited in the block and writes through its handle were parked beside the write pipeline. After a
+core reset, handles 1 to 11 are opened under the root one every other cycle, and every handle *h*
+writes the 71 units (7 *i* + 13 *h*) mod 256, 852 slots in all. In the first part handles 3 and 4
+are aborted and reopened at the first cycles that ``cmt_ready`` allows, handle 4 writes units 11
+and 48 from the cycle after its open, and the root then rewrites its own units back to back. In
+the second part handles 7 and 8 are aborted and reopened, handle 8 writes units 33 and 70, and the
+root queries unit 1 in every cycle for 1,500 cycles while it rewrites its units outside pointer-map
+bank 1. The queries start three cycles after the write of unit 33. That unit is in bank 1 as well,
+so queries started with it would hold it at the head of the write queue, and the root's writes
+would queue behind it, as the interface specification allows. Each open must be accepted in the
+second cycle after its abort, each second abort must wait, the write port must take a write every
+other cycle from the cycle after the open of handle 4 or 8 until the last write or query, with
+``wr_ready`` high in every cycle that follows no accepted write, and the query port must take a
+query in every cycle. The case prints how long ``cmt_ready`` was low before each command.
 
-Not covered: a reset while writes are parked (the random and resets runs never park one), and the
-port's extra free slot for each parked write, which the ready rules check only as the four-slot
-rule. The cycle in which the open takes effect is taken from the calibration trial, which holds
-only while the trials' traffic stays off the walk's banks.
+With ``scripts/run_bench.sh`` on the RTL of commit 57b938d, all runs pass. In this case the second
+abort of each pair waits 72 cycles, the writes run one every other cycle throughout, and
+``cmt_ready`` stays low for 1,522 cycles after the open of handle 8, because the queries hold back
+the reclaim of handle 8's units in bank 1. The query-stream CTU takes 13,041 cycles without writes
+and 13,043 with them, and the workload run gives ``FIGURE ctu_cycles 13047``. The reopen trials see
+handle 2's reclaim end 19 cycles after its reopen, and ``cmt_ready`` rises one cycle later only
+where the second write is offered 2 cycles before that. The same bench on the RTL of commit cb69e6c,
+with the parked writes, fails the case in both parts. In the first part the write port stops for 70
+cycles, and the root's first write goes in with the rise of ``cmt_ready``. In the second the open of
+handle 8 waits for the reclaim of handle 7, whose steps in bank 1 wait for the queries, so the port
+stops for the whole query stream:
+
+.. code-block:: text
+
+   write rate across reopens, part 1: the abort of handle 4 waited 0 cycles, though the reopen of handle 3 took the last free entry
+   write rate across reopens, part 1: wr_ready low in 70 cycles that followed no accepted write, at offsets 4 to 73 from cycle 124305
+   write rate across reopens, part 1: write 3 accepted in cycle 124379, 72 cycles after the one before
+   write rate across reopens, part 2: the abort of handle 8 waited 0 cycles, though the reopen of handle 7 took the last free entry
+   write rate across reopens, part 2: wr_ready low in 1499 cycles that followed no accepted write, at offsets 4 to 1502 from cycle 124529
+
+The run-wide ``wr_ready`` rule fails there too, in every one of those cycles.
+
+Not covered: a reset while every entry is in use (the random and resets runs fill the entries
+only by chance), the exact cycle in which a walk ends, which the ports do not show, and a write
+port that slows under a steady query stream. ``VERSIONS`` other than 12 has not been run with
+these cases.
 
 The register crossing has a bench of its own, ``tb/ncs_regs_tb.sv``, which drives ``ncs_regs``
 alone, because it must move the phase of ``reg_clk`` against ``clk`` and watch the read-data
@@ -205,11 +287,11 @@ port in every cycle gave identical values on the RTL before and after them for 4
 seven fixed runs, ``backpressure`` and ``resets`` with seeds 1 to 8, ``random`` with seeds 1 to
 24); the copy is not part of the repository, and the record of run N1 says how it was run.
 
-Run F4 is on the RTL with the walk's row select decoded from registers and the query's unit
-decode, bank claims and forwarding compare formed ahead of their late selects (the record of run W2),
-with the same command. The bench passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches,
-and mutants are caught 28 of 30 over all modules (2 others proved equivalent) and 18 of 20 in
-control logic (1 other proved equivalent). The four survivors are of the four kinds listed for F3
+Run F4 is on the RTL with the walk's row select decoded from registers and the query's unit decode,
+bank claims and forwarding compare formed ahead of their late selects (the record of run W2), with
+the same command. The bench passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches, and
+mutants are caught 28 of 30 over all modules (2 others proved equivalent) and 18 of 20 in control
+logic (1 other proved equivalent). The four survivors are of the four kinds listed for F3
 (population count, ``gone_select``'s reset, the write-back tag index and the allocator's ready
 slot).
 
