@@ -50,6 +50,14 @@ if {[info commands ::ncs_repair_timing_helper] eq ""} {
     if {[llength $args]} { return [::ncs_repair_timing_helper {*}$args] }
     # The routed database before repair, for reading the routes when a repair is stopped
     write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+
+    # The written SDC holds the port budgets at the mean clock arrival of the tree stage. In Z1 a
+    # fresh session on the routed tree found the line-buffer inputs 22 ps short of hold at FF,
+    # where this repair had seen them met. The SDC is read again here, on the global route's
+    # parasitics, which are then estimated again for its loads.
+    set ::clock_tree_built 1
+    source $::env(NCS_SDC)
+    estimate_parasitics -global_routing
     ::ncs_repair_timing_helper -hold
   }
 }
