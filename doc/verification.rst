@@ -213,6 +213,69 @@ pass and the workload closes a CTU in 13,052 cycles, with a query latency of 6 c
 through-bus in 2 (run F2, CI's ``signoff run --only lock,design,bench,coverage,mutants`` in a fresh
 clone).
 
+Cycle budget runs
+~~~~~~~~~~~~~~~~~
+
+Three more runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of the
+specification (Cycle budget per CTU). The reopen runs fail on the present RTL, so all three stay out
+of ``design.json`` and out of the default list of ``scripts/run_bench.sh``. They run with
+``--misses``, or one at a time with ``test=NAME``. Every response is checked against the model as in
+the other runs.
+
+``reopen_ctu`` opens handles 1 to 11 under the root after the start-up reset, and every handle *h*
+writes the 71 units (7 *i* + 13 *h*) mod 256. After 100 idle cycles, queries run one per cycle at
+random inside units through random open handles, 13,000 in all, with ``rsp_ready`` high and no
+line-buffer traffic. From the cycle after the 12,990th query is accepted, an abort of handle 9 and a
+new open of handle 9 are offered, each until accepted. The open takes the last free entry, since 9's
+old entry is busy until its reclaim ends. The advance is offered from the cycle after the last query,
+and the first query of the next CTU from the cycle after the advance is accepted. The CTU runs from
+its first query to that query, and the run fails above 13,071 cycles. ``+reopen_after=N`` moves the
+abort and the open behind the *N*\ th query.
+
+``reopen_ctu_nested`` nests handles 1 to 11, each opened under the one before, with the same writes.
+After the 12,960th query, handle 11 is aborted and opened again under handle 10, and handles 11, 10,
+..., 1 are committed in that order, each at the first cycle that ``cmt_ready`` allows. The advance
+follows the last query and the last commit.
+
+``advance_longest`` searches for the longest advance. Handles 1 to 3 are open under the root, and the
+root holds the bottom row and the right column. Writes to one unit through handles 0 to 3 go in one
+every other cycle, the last 0 to 3 cycles before the advance, while a query of another unit of the
+same pointer-map bank is accepted in every cycle up to the advance, which is accepted with the last
+one. The allocator hands out slots in turn over the pool banks, so the order of the root's writes
+places each edge unit in a chosen bank. A trial measures the advance from its acceptance to the
+acceptance of a query offered from the next cycle. The run tries 320 fixed bank patterns (k + s,
+s - k, s and k / 2 + s mod 4 for the k-th read) with five write units and four lead times, then 200
+random inputs, then a local search of 800 steps from the longest, which moves one to three edge units
+to another bank or leaves them unwritten, or changes the write unit, the lead, the bank of the new
+slots or the query unit. ``+advance_random`` and ``+advance_climb`` set the counts, and
+``+advance_verbose`` prints every trial. The run fails when an advance takes more than 72 cycles,
+which is what an advance accepted with the 13,000th query may take.
+
+With the RTL of commit 57b938d (seed 1):
+
+====================================  =======  ======================================================
+run                                   cycles   events (cycle offsets from the CTU's first query)
+====================================  =======  ======================================================
+``reopen_ctu``                        13,113   abort at 12,990, open at 12,992, ``cmt_ready`` then
+                                               low 75 cycles, advance at 13,069 (70 cycles after the
+                                               last query), next query 44 cycles after it
+``reopen_ctu +reopen_after=12960``    13,090   ``cmt_ready`` low 82 cycles after the open
+``reopen_ctu +reopen_after=12900``    13,047   passes, ``cmt_ready`` low 99 cycles after the open
+``reopen_ctu_nested``                 13,115   abort at 12,960, open at 12,962, commit of 11 at
+                                               13,044 after 80 cycles of ``cmt_ready`` low, commit
+                                               of 1 at 13,064, advance at 13,066, next query 49
+                                               cycles after it
+``advance_longest``                   71       passes, 1,320 trials
+====================================  =======  ======================================================
+
+Over seeds 1 to 8 the reopen runs give 13,110 to 13,114, 13,084 to 13,092 (at 12,960), 13,044 to
+13,050 (at 12,900) and 13,112 to 13,120 (nested). ``advance_longest`` found at most 71 cycles with
+seed 1 and, with ``+advance_climb=3000``, 69 to 71 with seeds 2 to 7. The longest input of seed 1
+leaves four edge units unwritten (``13202-2111-011100002-3300122-32`` for the bottom row x = 0 to 15
+and the right column y = 0 to 14, by pool bank) and writes unit 245 with the last write 3 cycles
+before the advance. No trial reached the 77 cycles that the interface specification (Advance) gives
+as the longest, so that bound is not shown by the bench.
+
 Mutants and coverage
 --------------------
 

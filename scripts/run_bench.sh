@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the testbenches with Verilator and runs every test.
-# Usage: scripts/run_bench.sh [--no-build] [--build DIR] [test=NAME ...]
+# Usage: scripts/run_bench.sh [--no-build] [--build DIR] [--misses] [test=NAME ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,11 +26,22 @@ runs=(
 )
 period_ns=1.25
 
+# Runs of the CTU cycle budget: reopens late in a CTU, which the present RTL misses, and the search
+# for the longest advance. They stay out of design.json and of the default list, and run with
+# --misses or by name.
+misses=(
+  "+test=reopen_ctu"
+  "+test=reopen_ctu +reopen_after=12960"
+  "+test=reopen_ctu_nested"
+  "+test=advance_longest"
+)
+
 # The register crossing's own bench drives ncs_regs alone, because it moves reg_clk's phase
 # against clk and watches the read-data register inside the block. Sign-off's bench cannot run it.
 regs_run="regs_crossing"
 
 build_bench=1
+run_misses=0
 selected=()
 while [ $# -gt 0 ]; do
   arg=$1
@@ -38,6 +49,7 @@ while [ $# -gt 0 ]; do
   case "$arg" in
     --no-build) build_bench=0 ;;
     --build) build=$1; shift ;;
+    --misses) run_misses=1 ;;
     test=*) selected+=("$arg") ;;
     *) echo "run_bench: unknown argument $arg" >&2; exit 2 ;;
   esac
@@ -87,7 +99,14 @@ done
 
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}" "$regs_run"; do
+if [ ${#selected[@]} -gt 0 ]; then
+  listed=("${runs[@]}" "${misses[@]}" "$regs_run")
+elif [ "$run_misses" = 1 ]; then
+  listed=("${misses[@]}")
+else
+  listed=("${runs[@]}" "$regs_run")
+fi
+for run in "${listed[@]}"; do
   if [ "$run" = "$regs_run" ]; then
     name="test=$regs_run"
     command=("$build/regs_obj/ncs_regs_tb")
@@ -99,7 +118,7 @@ for run in "${runs[@]}" "$regs_run"; do
   if [ ${#selected[@]} -gt 0 ]; then
     keep=0
     for choice in "${selected[@]}"; do
-      case "$name" in "$choice"*) keep=1 ;; esac
+      case "$name" in "$choice" | "$choice",*) keep=1 ;; esac
     done
     [ "$keep" = 1 ] || continue
   fi

@@ -195,7 +195,7 @@
   // further, and all but the best of a parent's candidates are aborted before
   // the best is committed.
 
-  int gen_mode = 0;                 // 1 search workload, 2 random mix, 3 query stream
+  int gen_mode = 0;                 // 1 search workload, 2 random mix, 3 query stream, 4 budget stream
   int ctu_query_target = 13000;
   int ctu_count_target = 3;
   int command_interval = 14;
@@ -376,11 +376,44 @@
       cmt_fifo.push_back('{0, OP_ADVANCE, 0, 0});
   endfunction
 
+  // Budget stream: queries one per cycle at random inside units through open handles. The
+  // commands in budget_commands join the command queue in the cycle after the query numbered
+  // budget_mark is accepted. The advance is offered from the cycle after the last query of the
+  // CTU, behind any command still queued, and the first query of the next CTU from the cycle
+  // after the advance is accepted.
+  int        budget_queries = 13000;
+  int        budget_mark = 0;
+  cmt_item_t budget_commands[$];
+  int        budget_presented = 0;
+  bit        budget_advance_offered = 0;
+  bit        budget_next_offered = 0;
+
+  function automatic void generate_budget_query();
+    if (qry_accepted_now && qry_accepts.size() == budget_mark)
+      foreach (budget_commands[i])
+        cmt_fifo.push_back(budget_commands[i]);
+
+    if (budget_presented < budget_queries) begin
+      qry_fifo.push_back('{0, $urandom_range(255), random_open()});
+      budget_presented++;
+    end else if (!budget_advance_offered) begin
+      if (qry_accepted_now) begin
+        cmt_fifo.push_back('{0, OP_ADVANCE, 0, 0});
+        budget_advance_offered = 1;
+      end
+    end else if (!budget_next_offered && cmt_accepted_now && cmt_op == OP_ADVANCE) begin
+      qry_fifo.push_back('{0, $urandom_range(255), 0});
+      budget_next_offered = 1;
+    end
+  endfunction
+
   function automatic void generate_query();
     int pos;
     int ver;
     if (gen_mode == 3) begin
       generate_stream_query();
+    end else if (gen_mode == 4) begin
+      generate_budget_query();
     end else if (gen_mode == 1) begin
       if (ctus_started > ctu_count_target)
         return;

@@ -2708,6 +2708,368 @@
     read_all_registers();
   endtask
 
+  // CTU budget with every entry in use at the end of the CTU. Handles 1 to 11 are opened under
+  // the root, or each under the one before, and every handle h writes the units (7 i + 13 h) mod
+  // 256. Queries then run one per cycle through open handles. After the query numbered by
+  // +reopen_after a handle is aborted and opened again, so that its old entry's reclaim holds the
+  // last free entry, and the advance follows the last query of the CTU. The CTU runs from its
+  // first query to the first query after its advance and must end within 13,071 cycles.
+  function automatic string command_text(cmt_item_t item);
+    case (item.op)
+      OP_OPEN: return $sformatf("open %0d under %0d", item.ver, item.parent);
+      OP_COMMIT: return $sformatf("commit %0d", item.ver);
+      OP_ABORT: return $sformatf("abort %0d", item.ver);
+      default: return "advance";
+    endcase
+  endfunction
+
+  task automatic budget_setup(bit nested);
+    int units = 852 / versions;
+    clear_accepts();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, nested ? h - 1 : 0);
+    settle();
+    for (int h = 0; h < versions; h++)
+      for (int i = 0; i < units; i++)
+        void'(push_write(spread_unit(h, i), h));
+    settle();
+    tick(100);
+  endtask
+
+  task automatic budget_stream(int mark);
+    longint ctu_cycles;
+    longint errors_before = query_errors;
+    longint first;
+    longint advance;
+    longint next;
+    bit [31:0] error_bits;
+    int commands = budget_commands.size() + 1;
+
+    clear_accepts();
+    budget_mark = mark;
+    budget_presented = 0;
+    budget_advance_offered = 0;
+    budget_next_offered = 0;
+    gen_mode = 4;
+    qry_auto = 1;
+    while (qry_accepts.size() <= budget_queries)
+      tick();
+    stop_generators();
+    gen_mode = 0;
+    settle();
+
+    if (cmt_accepts.size() != commands) begin
+      fail($sformatf("%s: %0d commands accepted, expected %0d", test_name, cmt_accepts.size(), commands));
+      return;
+    end
+    first = qry_accepts[0];
+    advance = cmt_accepts[commands - 1];
+    next = qry_accepts[budget_queries];
+    ctu_cycles = next - first;
+
+    $display("%s: first query of the CTU in cycle %0d", test_name, first);
+    $display("%s: query %0d in cycle %0d", test_name, mark, qry_accepts[mark - 1]);
+    foreach (budget_commands[i])
+      $display("%s: %s accepted in cycle %0d (offset %0d), cmt_ready low %0d cycles before it", test_name,
+               command_text(budget_commands[i]), cmt_accepts[i], cmt_accepts[i] - first, cmt_waits[i]);
+    $display("%s: query %0d in cycle %0d (offset %0d)", test_name, budget_queries,
+             qry_accepts[budget_queries - 1], qry_accepts[budget_queries - 1] - first);
+    $display("%s: advance queued from cycle %0d, accepted in cycle %0d (offset %0d), cmt_ready low %0d cycles before it",
+             test_name, qry_accepts[budget_queries - 1] + 1, advance, advance - first, cmt_waits[commands - 1]);
+    $display("%s: first query of the next CTU in cycle %0d, %0d cycles after the advance", test_name, next,
+             next - advance);
+    $display("%s: %0d cycles from the first query of the CTU to the first after its advance (at most 13071)",
+             test_name, ctu_cycles);
+    $display("FIGURE ctu_cycles %0d", ctu_cycles);
+
+    if (query_errors != errors_before)
+      fail($sformatf("%s: %0d queries through handles that were not open", test_name, query_errors - errors_before));
+    reg_read('h8, error_bits);
+    if (error_bits != 0)
+      fail($sformatf("%s: ERROR reads 0x%08h after the stream, expected no error", test_name, error_bits));
+    if (ctu_cycles > 13071)
+      fail($sformatf("%s: the CTU took %0d cycles, more than 13071", test_name, ctu_cycles));
+  endtask
+
+  task automatic test_reopen_ctu();
+    int mark = 12990;
+    void'($value$plusargs("reopen_after=%d", mark));
+    budget_setup(0);
+    budget_commands.delete();
+    budget_commands.push_back('{0, OP_ABORT, 9, 0});
+    budget_commands.push_back('{0, OP_OPEN, 9, 0});
+    budget_stream(mark);
+  endtask
+
+  // As above with handles 1 to 11 nested. After the reopen of handle 11 the chain is committed
+  // from the bottom up, each commit as soon as the port takes it.
+  task automatic test_reopen_ctu_nested();
+    int mark = 12960;
+    void'($value$plusargs("reopen_after=%d", mark));
+    budget_setup(1);
+    budget_commands.delete();
+    budget_commands.push_back('{0, OP_ABORT, versions - 1, 0});
+    budget_commands.push_back('{0, OP_OPEN, versions - 1, versions - 2});
+    for (int h = versions - 1; h >= 1; h--)
+      budget_commands.push_back('{0, OP_COMMIT, h, 0});
+    budget_stream(mark);
+  endtask
+
+  // Longest advance. Handles 1 to 3 are open under the root, the root holds the bottom row and
+  // the right column with each unit in a chosen pool bank, and writes to one unit through handles
+  // 0 to 3 come just before the advance, while queries keep that unit's pointer-map bank busy up to
+  // the advance, which is accepted with the last of them. The allocator hands out slots in turn
+  // over the banks, starting at bank 0 after an advance, so root writes of other units before a
+  // unit choose its bank. A trial measures the advance from its acceptance to the acceptance of a
+  // query offered from the next cycle, and the advance must take at most 72 cycles.
+  typedef struct {
+    logic [61:0] banks;
+    logic [30:0] unwritten;
+    int          unit;
+    int          lead;
+    int          write_bank;
+    bit          query_written;
+    int          query_bank;
+  } advance_input_t;
+
+  typedef struct {
+    int     length;
+    longint advance;
+    longint write_first;
+    longint write_last;
+    longint first_query;
+    longint next_query;
+  } advance_result_t;
+
+  int              advance_lengths[int];
+  int              advance_trials_run = 0;
+  int              advance_over = 0;
+  bit              advance_verbose = 0;
+  advance_input_t  advance_best_input;
+  advance_result_t advance_best = '{length: -1, default: 0};
+
+  // Units of the bottom row (0 to 15) and the right column above it (16 to 30), in the order of
+  // the advance's reads; the corner unit 255 is read again last
+  function automatic int edge_unit(int index);
+    return index < 16 ? 240 + index : 16 * (index - 16) + 15;
+  endfunction
+
+  function automatic string advance_input_text(advance_input_t trial);
+    string text = "";
+    string query;
+    for (int i = 0; i < 31; i++)
+      if (trial.unwritten[i])
+        text = {text, "-"};
+      else
+        text = {text, $sformatf("%0d", trial.banks[2 * i +: 2])};
+    if (trial.query_written)
+      query = $sformatf("in pool bank %0d", trial.query_bank);
+    else
+      query = "not written";
+    return $sformatf("edge banks %s, writes to unit %0d with new slots from pool bank %0d, the last %0d cycles before the advance, query unit %s",
+                     text, trial.unit, trial.write_bank, trial.lead, query);
+  endfunction
+
+  function automatic int map_bank(int unit);
+    return ((unit >> 4) & 1) * 2 + (unit & 1);
+  endfunction
+
+  task automatic advance_trial(advance_input_t trial, output advance_result_t result);
+    int bank = map_bank(trial.unit);
+    int query_unit = bank_unit(bank, 20) == trial.unit ? bank_unit(bank, 21) : bank_unit(bank, 20);
+    int taken = 0;
+    int filler = 0;
+    int wanted[$];
+    int placed[$];
+
+    fresh_ctu();
+    while (model.bottom_stream.size() != 0)
+      tick();
+    for (int h = 1; h <= 3; h++)
+      push_command(OP_OPEN, h, 0);
+    settle();
+
+    // root units, each behind enough other units to reach its bank
+    if (trial.query_written) begin
+      wanted.push_back(trial.query_bank);
+      placed.push_back(query_unit);
+    end
+    for (int i = 0; i < 31; i++)
+      if (!trial.unwritten[i]) begin
+        wanted.push_back(int'(trial.banks[2 * i +: 2]));
+        placed.push_back(edge_unit(i));
+      end
+    wanted.push_back(trial.write_bank);
+    placed.push_back(-1);
+    foreach (placed[k]) begin
+      while (taken % 4 != wanted[k]) begin
+        while (filler % 16 == 15 || filler == trial.unit || filler == query_unit)
+          filler++;
+        void'(push_write(filler, 0));
+        filler++;
+        taken++;
+      end
+      if (placed[k] >= 0) begin
+        void'(push_write(placed[k], 0));
+        taken++;
+      end
+    end
+    settle();
+    tick(20);
+
+    // 40 queries, the advance with the last, the writes before it and a query behind it
+    clear_accepts();
+    for (int i = 0; i < 40; i++)
+      push_query(query_unit, 0);
+    push_query($urandom_range(255), 0);
+    push_command(OP_ADVANCE, 0, 0, 39);
+    for (int h = 0; h < 4; h++)
+      void'(push_write(trial.unit, h, h == 0 ? 33 - trial.lead : 0));
+    settle();
+
+    result.length = -1;
+    if (qry_accepts.size() != 41 || cmt_accepts.size() != 1 || wr_accepts.size() != 4) begin
+      fail($sformatf("advance trial: %0d queries, %0d commands and %0d writes accepted, expected 41, 1 and 4",
+                     qry_accepts.size(), cmt_accepts.size(), wr_accepts.size()));
+      return;
+    end
+    result.advance = cmt_accepts[0];
+    result.first_query = qry_accepts[0];
+    result.next_query = qry_accepts[40];
+    result.write_first = wr_accepts[0];
+    result.write_last = wr_accepts[3];
+    result.length = int'(qry_accepts[40] - cmt_accepts[0]);
+    if (qry_accepts[39] != cmt_accepts[0] || qry_accepts[39] - qry_accepts[0] != 39)
+      fail($sformatf("advance trial: queries in cycles %0d to %0d, advance in cycle %0d, expected a query in every cycle up to the advance",
+                     qry_accepts[0], qry_accepts[39], cmt_accepts[0]));
+    if (wr_accepts[3] != cmt_accepts[0] - trial.lead || wr_accepts[3] - wr_accepts[0] != 6)
+      fail($sformatf("advance trial: writes in cycles %0d to %0d, the last %0d cycles before the advance, expected %0d",
+                     wr_accepts[0], wr_accepts[3], cmt_accepts[0] - wr_accepts[3], trial.lead));
+  endtask
+
+  task automatic advance_record(advance_input_t trial, output int length);
+    advance_result_t result;
+    advance_trial(trial, result);
+    length = result.length;
+    if (length < 0)
+      return;
+    advance_trials_run++;
+    if (advance_lengths.exists(length))
+      advance_lengths[length]++;
+    else
+      advance_lengths[length] = 1;
+    if (advance_verbose)
+      $display("advance_longest: trial %0d, %0d cycles, %s", advance_trials_run, length, advance_input_text(trial));
+    if (length > advance_best.length) begin
+      advance_best = result;
+      advance_best_input = trial;
+    end
+    if (length > 72) begin
+      advance_over++;
+      fail($sformatf("advance_longest: the advance of cycle %0d took %0d cycles, more than 72 (%s)",
+                     result.advance, length, advance_input_text(trial)));
+    end
+  endtask
+
+  task automatic test_advance_longest();
+    int units[5] = '{255, 17, 1, 16, 0};
+    int random_trials = 200;
+    int climb_steps = 800;
+    int length;
+    int current_length;
+    string text = "";
+    advance_input_t trial;
+    advance_input_t current;
+
+    void'($value$plusargs("advance_random=%d", random_trials));
+    void'($value$plusargs("advance_climb=%d", climb_steps));
+    advance_verbose = $test$plusargs("advance_verbose");
+    timeout_cycles = 200000 + 1000 * (320 + random_trials + climb_steps);
+
+    // bank of the k-th read: (k + s), (s - k), s, (k / 2 + s) mod 4, for five units and the last
+    // write 0 to 3 cycles before the advance
+    for (int t = 0; t < 320; t++) begin
+      int form = (t / 4) % 4;
+      int shift = t % 4;
+      for (int i = 0; i < 31; i++)
+        case (form)
+          0: trial.banks[2 * i +: 2] = 2'(i + shift);
+          1: trial.banks[2 * i +: 2] = 2'(shift - i);
+          2: trial.banks[2 * i +: 2] = 2'(shift);
+          default: trial.banks[2 * i +: 2] = 2'(i / 2 + shift);
+        endcase
+      trial.unwritten = '0;
+      trial.unit = units[(t / 16) % 5];
+      trial.lead = t / 80;
+      trial.write_bank = 0;
+      trial.query_written = 0;
+      trial.query_bank = 0;
+      advance_record(trial, length);
+      if (length < 0)
+        return;
+    end
+
+    // random choices of every kind
+    for (int t = 0; t < random_trials; t++) begin
+      for (int i = 0; i < 31; i++) begin
+        trial.banks[2 * i +: 2] = 2'($urandom_range(3));
+        trial.unwritten[i] = $urandom_range(7) == 0;
+      end
+      trial.unit = $urandom_range(3) == 0 ? units[$urandom_range(4)] : $urandom_range(255);
+      trial.lead = $urandom_range(3);
+      trial.write_bank = $urandom_range(3);
+      trial.query_written = 1'($urandom_range(1));
+      trial.query_bank = $urandom_range(3);
+      advance_record(trial, length);
+      if (length < 0)
+        return;
+    end
+
+    // local search from the longest: one to three edge units moved to another bank or left
+    // unwritten, or one other choice changed, and the change kept when the advance is at least
+    // as long
+    current = advance_best_input;
+    current_length = advance_best.length;
+    for (int step = 0; step < climb_steps; step++) begin
+      trial = current;
+      case ($urandom_range(7))
+        0, 1, 2, 3: begin
+          repeat ($urandom_range(3, 1)) begin
+            int i = $urandom_range(30);
+            int choice = $urandom_range(4);
+            trial.unwritten[i] = choice == 4;
+            trial.banks[2 * i +: 2] = 2'(choice);
+          end
+        end
+        4: trial.unit = $urandom_range(255);
+        5: trial.lead = $urandom_range(3);
+        6: trial.write_bank = $urandom_range(3);
+        default: begin
+          trial.query_written = 1'($urandom_range(1));
+          trial.query_bank = $urandom_range(3);
+        end
+      endcase
+      advance_record(trial, length);
+      if (length < 0)
+        return;
+      if (length >= current_length) begin
+        current = trial;
+        current_length = length;
+      end
+    end
+
+    foreach (advance_lengths[cycles])
+      text = {text, $sformatf(" %0d:%0d", cycles, advance_lengths[cycles])};
+    $display("advance_longest: %0d trials, advance cycles:trials%s", advance_trials_run, text);
+    $display("advance_longest: longest advance %0d cycles, %s", advance_best.length,
+             advance_input_text(advance_best_input));
+    $display("advance_longest: its queries in cycles %0d to %0d, writes in cycles %0d to %0d, advance in cycle %0d, first query after it in cycle %0d",
+             advance_best.first_query, advance_best.advance, advance_best.write_first, advance_best.write_last,
+             advance_best.advance, advance_best.next_query);
+    $display("advance_longest: %0d trials over 72 cycles", advance_over);
+    $display("FIGURE advance_cycles %0d", advance_best.length);
+  endtask
+
   task automatic end_test();
     settle();
     tick(20);
@@ -2806,9 +3168,34 @@
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name == "reopen_ctu") begin
+      test_reopen_ctu();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reopen_ctu_nested") begin
+      test_reopen_ctu_nested();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "advance_longest") begin
+      test_advance_longest();
+      end_test();
+    end
+  end
+
   task automatic run_test();
     string tests[] = '{"workload", "ordering", "nested", "backpressure", "advance", "errors", "capacity",
-                       "registers", "resets", "power_up", "random"};
+                       "registers", "resets", "power_up", "random", "reopen_ctu", "reopen_ctu_nested",
+                       "advance_longest"};
     bit known = 0;
     foreach (tests[i])
       if (tests[i] == test_name)
