@@ -83,9 +83,11 @@ that covers each case. The protocol models are described in the protocol model d
      - A one-place command register drives ``cmt_ready`` from its full flag and a registered
        free-entry flag, neither of which depends on the command. The port takes no command while
        no entry is free, so an open never waits inside the block and the query and write ports
-       keep running.
+       keep running. The wait also holds the commits and the advance, and near the end of a CTU
+       it takes the CTU over its budget. That is not fixed.
      - placed timing of every ready output; ``nested`` (reopens that wait for an entry at the
-       command port, with writes and queries to the new handle behind them)
+       command port, with writes and queries to the new handle behind them); ``reopen_ctu`` and
+       ``reopen_ctu_nested``, which fail
    * - R9
      - A ready output accepts a transfer at the reset edge, so an open presented while
        ``rst_n`` falls is lost.

@@ -143,8 +143,9 @@ write is accepted. It is also low for the whole of an advance, while the block's
 full and while fewer than four slots of the state pool are free, and at no other time. Commands
 never hold it, so writes keep their rate whatever the number of entries in use. The queue can
 fill while the query port is idle, when a write follows another to the same unit within a few cycles
-(the unit's pointer word is locked from the first write's read to its write-back) or meets a
-background walk's accesses to its bank. Two writes to one unit through one handle take effect in the
+(the unit's pointer word is locked from the first write's read to its write-back), meets a
+background walk's accesses to its bank or, beside line-buffer loads, follows writes to other units
+of its pointer-map bank. Two writes to one unit through one handle take effect in the
 order of acceptance.
 
 ==============================================  ==========================================
@@ -199,10 +200,13 @@ work ends. ``cmt_ready`` is low while no entry is free once the command in hand 
 effect, and it rises in the cycle after an entry returns. Every accepted open therefore takes
 effect in the cycle after its acceptance, and writes through the new handle are ordinary writes
 from then on. A search that keeps every entry busy waits at the command port only, and the query
-and write ports keep their rates. For example, with handles 0 to 11 open, an abort of 3 and a new
-open of 3 take the last free entry, so ``cmt_ready`` stays low until the reclaim of 3's old entry
-ends, and the next command is accepted in the cycle after at the earliest. A closed handle
-number can be opened again by the next command.
+and write ports keep their rates. The wait holds every kind of command, commits, aborts and the
+advance included, although only an open takes an entry. For example, with handles 0 to 11 open, an
+abort of 3 and a new open of 3 take the last free entry, so ``cmt_ready`` stays low until the
+reclaim of 3's old entry ends, and the next command is accepted in the cycle after at the
+earliest. The reclaim steps only in pointer-map cycles that queries leave free, so with 71 units in
+3's old entry ``cmt_ready`` stays low for 75 to 99 cycles beside a stream of queries. A closed
+handle number can be opened again by the next command.
 
 Advance
 ~~~~~~~

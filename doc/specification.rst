@@ -27,14 +27,24 @@ leaves 800e6 / 61,200 = 13,071.9 cycles, so a CTU may take at most 13,071. Mode 
 about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline latency, the advance
 and any stall. The interface specification (Advance) gives the advance's length, and queries stop
 only during the advance. Writes, commands and background walks leave the query and write ports
-running, and a search that keeps every entry busy waits at the command port only, so the number of
-entries in use does not change the budget. The testbench's workload run measures the figure
-(``FIGURE ctu_cycles``) and the goal is 13,071. The margin is small: with the RTL of commit 57b938d,
-``scripts/run_bench.sh`` gives 13,047 cycles for the workload run's CTU, and 13,043 for the nested
-run's CTU with every handle in use, three reopens that wait for an entry at the command port and
-writes through each of them. The testbench's runs measure advances of 42 to 53 cycles. The longest
-advance, 77 cycles, overruns the 71, so a CTU of 13,000 queries whose advance meets writes to one
-unit through four handles and pool-bank conflicts between its reads and copies takes 13,076 cycles.
+running. The testbench's workload run measures the figure (``FIGURE ctu_cycles``) and the goal is
+13,071. With the RTL of commit 57b938d, ``scripts/run_bench.sh`` gives 13,047 cycles for the
+workload run's CTU and 13,043 for the nested run's CTU, and the runs measure advances of 42 to 53
+cycles.
+
+Two cases overrun the budget, and both are open. First, the command port takes no command while
+no entry would be free once the command in hand has taken effect (see Open), and that holds the
+advance and the commits as well as the opens. A search that keeps every handle open and reopens one
+into the last free entry shortly before the end of its CTU can then close the CTU only after the
+reclaim of the old entry, whose steps use the pointer-map cycles that queries leave free.
+The testbench's run ``reopen_ctu`` (every handle open with 71 units, an abort and a reopen after the
+12,990th query) takes 13,113 cycles, and ``reopen_ctu_nested``, which commits a chain of eleven
+handles into the root after the reopen, takes 13,115 (13,110 to 13,120 over eight seeds). Second,
+the interface specification's longest advance, 77 cycles, would overrun the 71, so a CTU of 13,000
+queries whose advance meets writes to one unit through four handles and pool-bank conflicts between
+its reads and copies would take 13,076 cycles. That figure comes from a derivation. The testbench's
+run ``advance_longest`` searched such inputs and found at most 71 cycles, so the case is neither
+shown nor ruled out.
 
 Latency
 ~~~~~~~
@@ -82,16 +92,17 @@ Sizing of ``VERSIONS``
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The number of handles sets the size of the version table, whose bitmap alone holds (``VERSIONS`` +
-1) x 256 flops. The accepted range is 12 to 24. Fewer handles limit how deep the search may nest,
-not its rate. The value is chosen after the first synthesis to come nearest to 50,000 placed
+1) x 256 flops. The accepted range is 12 to 24. Fewer handles should limit how deep the search
+may nest, never its rate. The value is chosen after the first synthesis to come nearest to 50,000 placed
 instances. The synthesised netlist had 100,354 cells at ``VERSIONS`` = 16 (flow synthesis of commit
 023b5cd), far above the target at any value in the range, so the release uses the smallest accepted
-value, 12. The workload run then closes a CTU in 13,045 cycles, 26 under the budget (see Cycle
+value, 12. The workload run then closes a CTU in 13,047 cycles, 24 under the budget (see Cycle
 budget), and a search can nest eleven candidates below the root. With every handle in use, all
 entries can be taken, by open handles and by closed ones whose background walks have not ended. The
 command port then takes no command until an entry returns, so an open never waits inside the block
-and the query and write ports keep their rates. The number of entries limits nesting and never the
-rate.
+and the query and write ports keep their rates. The commands wait instead, and near the end of a
+CTU that wait can take the CTU over its budget (see Cycle budget), so the number of entries does
+limit the rate there.
 
 Size
 ~~~~
