@@ -161,6 +161,8 @@ first time, in its own version, takes one slot until the version is committed in
 frees the parent's older slot for that unit) or aborted (which frees all its slots), or until the
 next advance. During a commit's background fold, a write through the parent to a unit that the
 parent held before the commit also takes a slot of its own until the fold reaches that unit. A write
+through a handle whose open took an aborted handle's entry (see Commit port) takes over the aborted
+version's slot of that unit, instead of a new one, while the reclaim has not yet freed it. A write
 that finds fewer than four free slots waits at the port with ``wr_ready`` low. The command port does
 not depend on slots, so mode decision can always free slots with an abort. A search can keep 917
 distinct units in flight, and the write of the 918th waits until a command frees slots.
@@ -169,8 +171,8 @@ Commit port
 -----------
 
 The commit port carries one version command per transfer. ``cmt_ready`` is a register that is
-high when the command register is empty and an internal entry is free (see below), so at most one
-command is accepted every other cycle.
+high when the command register is empty and no wait for an internal entry applies (see below), so
+at most one command is accepted every other cycle.
 
 ===========  ============================================================================
 ``cmt_op``   command
@@ -194,19 +196,25 @@ command takes effect before it. For example, a write through handle 3 and the co
 accepted together leave the written unit in the parent's view, and a write through handle 3
 accepted one cycle after the commit of handle 3 is dropped as a write to a closed handle.
 
-The block has ``VERSIONS`` + 1 internal entries for versions. An open takes a free entry, and a
-commit or an abort leaves work to finish in the background, so its entry returns only when that
-work ends. ``cmt_ready`` is low while no entry is free once the command in hand has taken
-effect, and it rises in the cycle after an entry returns. Every accepted open therefore takes
-effect in the cycle after its acceptance, and writes through the new handle are ordinary writes
-from then on. A search that keeps every entry busy waits at the command port only, and the query
-and write ports keep their rates. The wait holds every kind of command, commits, aborts and the
-advance included, although only an open takes an entry. For example, with handles 0 to 11 open, an
-abort of 3 and a new open of 3 take the last free entry, so ``cmt_ready`` stays low until the
-reclaim of 3's old entry ends, and the next command is accepted in the cycle after at the
-earliest. The reclaim steps only in pointer-map cycles that queries leave free, so with 71 units in
-3's old entry ``cmt_ready`` stays low for 75 to 99 cycles beside a stream of queries. A closed
-handle number can be opened again by the next command.
+The block has ``VERSIONS`` + 1 internal entries for versions. An open takes an entry, and a
+commit or an abort leaves a walk to finish in the background. Walks run one at a time, in order of
+acceptance. A commit's entry returns when its fold ends. An aborted handle's entry can be taken by
+an open as soon as its reclaim has started, so an open accepted two cycles after the abort takes it
+when no walk runs ahead of the reclaim, and the reclaim then goes on beside the new handle.
+``cmt_ready`` is low only where, once the command in hand has taken effect, no entry can be taken
+and some handle other than the root is closed, so that a legal open could follow. It rises in the
+cycle after an entry can be taken again. Every accepted open therefore takes effect in the cycle
+after its acceptance, and writes through the new handle are ordinary writes from then on. The
+query and write ports never wait for entries.
+
+For example, with handles 0 to 11 open, an abort of 3 and a new open of 3 do not wait: the open
+takes 3's old entry while its reclaim runs, and the spare entry stays free. While every handle is
+open, no open can be legal, so ``cmt_ready`` does not wait for entries at all. A wait arises only
+where folds of recent commits hold every spare entry. With handles 0 to 11 open, the commit of 11,
+a new open of 11 and a second commit of 11 leave handle 11 closed with both spare entries in folds,
+so ``cmt_ready`` stays low until the first fold ends, and that wait holds every kind of command,
+commits, aborts and the advance included. A closed handle number can be opened again by the next
+command.
 
 Advance
 ~~~~~~~

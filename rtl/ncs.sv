@@ -91,6 +91,7 @@ module ncs #(
     logic [255:0]                      write_stage_decode;
     logic                              write_open;
     logic                              write_known;
+    logic                              write_adopt;
     logic                              write_new;
     logic [ENTRIES-1:0]                write_entry;
     logic                              command_open;
@@ -287,6 +288,7 @@ module ncs #(
         .accept_unit       (wr_pos[7:0]),
         .write_open        (write_open),
         .write_known       (write_known),
+        .write_adopt       (write_adopt),
         .write_new         (write_new),
         .write_entry       (write_entry),
         .command_open      (command_open),
@@ -350,6 +352,7 @@ module ncs #(
         .write_stage_valid (write_stage_valid),
         .write_stage_unit  (write_stage_unit),
         .write_decode      (write_stage_decode),
+        .write_open        (write_open),
         .write_new         (write_new),
         .write_entry       (write_entry),
         .queue_valid       (queue_valid),
@@ -357,6 +360,7 @@ module ncs #(
         .queue_entry       (queue_entry),
         .queue_count       (queue_count),
         .write_idle        (write_idle),
+        .write_adopt       (write_adopt),
         .walk_request      (walk_request),
         .walk_bank         (walk_bank),
         .walk_step_unit    (walk_step_unit),

@@ -49,6 +49,7 @@ module ncs_commit #(
     input  logic                              write_stage_valid,
     input  logic [7:0]                        write_stage_unit,
     input  logic [255:0]                      write_decode,
+    input  logic                              write_open,
     input  logic                              write_new,
     input  logic [ENTRIES-1:0]                write_entry,
     input  logic [QUEUE_DEPTH-1:0]            queue_valid,
@@ -56,6 +57,7 @@ module ncs_commit #(
     input  logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] queue_entry,
     input  logic [QW:0]                       queue_count,
     input  logic                              write_idle,
+    output logic                              write_adopt,
 
     // pointer-map walk port
     output logic                              walk_request,
@@ -170,10 +172,13 @@ module ncs_commit #(
     assign legal_commit = version_ok && version_open && !version_has_child && version_only_child;
     assign legal_abort = version_ok && version_open && !version_has_child;
 
-    // free entries
+    // free entries, and the entry of a running reclaim, which an open may take over
     logic [ENTRIES-1:0] entry_free;
     logic               entry_available;
     logic [EW-1:0]      free_index;
+    logic               reuse_ready;
+    logic               walk_reused;
+    logic               reuse_now;
 
     ncs_priority_encoder #(
         .WIDTH (ENTRIES)
@@ -199,7 +204,6 @@ module ncs_commit #(
     assign command_abort = is_abort && legal_abort;
     assign command_handle = command_ver;
     assign command_parent = command_parent_q;
-    assign command_entry = free_index;
 
     assign error_open = is_open && !legal_open;
     assign error_commit = is_commit && !legal_commit;
@@ -257,8 +261,8 @@ module ncs_commit #(
     always_ff @(posedge clk) begin
         if (rst_n && !advance_clear) begin
             assert (!walk_queue_push || walk_queue_count < (WQW + 1)'(ENTRIES));
-            assert (!(command_open && walk_finish && free_index == gone_entry));
-            assert (!(is_open && legal_open && !entry_available));
+            assert (!(command_open && walk_finish && command_entry == gone_entry && !reuse_ready));
+            assert (!(is_open && legal_open && !entry_available && !reuse_ready));
             assert (!walk_queue_pop || !entry_free[walk_entry]);
         end
     end
@@ -373,7 +377,7 @@ module ncs_commit #(
         late_entry <= write_entry;
     end
 
-    assign write_set_row = {256{late_new && late_entry[walk_entry]}} & write_decode;
+    assign write_set_row = {256{late_new && late_entry[walk_entry] && !walk_reused}} & write_decode;
 
     // Row sizes. The pending row is counted in the target cycle and the target row in the count
     // cycle, each by counters of its own, so that the state selects only the loads of the count
@@ -510,11 +514,50 @@ module ncs_commit #(
     end
 
     assign walk_finish = walk_state == WALK_STEP && step_valid == '0 && !pending_found
-                         && !write_stage_valid && gone_queued == '0 && !walk_pause;
+                         && (walk_reused || (!write_stage_valid && gone_queued == '0)) && !walk_pause;
 
     assign walk_set_entry = walk_entry_q;
     assign walk_source = gone_select;
     assign walk_target = survivor_select;
+
+    // Reuse. An open takes the entry of a running reclaim, which already holds the entry's row as
+    // its pending row, so the version table clears the row and the walk goes on from the copy.
+    // A write through the new handle to a unit that the walk has not reached takes over the old
+    // slot as an overwrite and the unit leaves the walk. A step that holds the unit is dropped
+    // one cycle later, while the queued write still blocks it.
+    logic       adopt_step;
+    logic       adopt;
+    logic       adopt_last;
+    logic [7:0] adopt_unit;
+
+    assign reuse_ready = walk_state == WALK_STEP && !walk_is_fold && !walk_reused;
+    assign reuse_now = walk_reused || (command_open && reuse_ready);
+    assign command_entry = reuse_ready ? walk_entry_q : free_index;
+
+    always_comb begin
+        adopt_step = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            adopt_step = adopt_step || (step_valid[b] && step_unit[b] == write_stage_unit);
+        end
+    end
+
+    assign write_adopt = walk_reused && walk_state == WALK_STEP && write_stage_valid
+                         && |(write_entry & entry_select) && (|(pending & write_decode) || adopt_step);
+    assign adopt = write_adopt && write_open;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || advance_clear || walk_finish) begin
+            walk_reused <= 1'b0;
+        end else if (command_open && reuse_ready) begin
+            walk_reused <= 1'b1;
+        end
+        if (!rst_n) begin
+            adopt_last <= 1'b0;
+        end else begin
+            adopt_last <= adopt;
+        end
+        adopt_unit <= write_stage_unit;
+    end
 
     logic [255:0] pending_kept;
     logic [1:0]   unit_bank;
@@ -565,7 +608,7 @@ module ncs_commit #(
         end
     end
 
-    assign pending_next = pending_kept & ~clear_fixed & ~(clear_offer & ~claim_row);
+    assign pending_next = pending_kept & ~clear_fixed & ~(clear_offer & ~claim_row) & ~({256{adopt}} & write_decode);
 
     ncs_gated_register #(
         .WIDTH (256),
@@ -609,6 +652,8 @@ module ncs_commit #(
             for (int b = 0; b < 4; b++) begin
                 if (step_load[b]) begin
                     step_valid[b] <= bank_found[b];
+                end else if (adopt_last && step_unit[b] == adopt_unit) begin
+                    step_valid[b] <= 1'b0;
                 end
             end
             case (walk_state)
@@ -701,7 +746,7 @@ module ncs_commit #(
 
     always_ff @(posedge clk) begin
         if (reset_seen && rst_n && !advance_clear) begin
-            assert (!(walk_finish && !walk_reverse) || (walk_row & ~walked) == '0);
+            assert (!(walk_finish && !walk_reverse && !walk_reused) || (walk_row & ~walked) == '0);
         end
     end
 
@@ -731,27 +776,44 @@ module ncs_commit #(
 `endif
 
     assign fold_end = walk_finish && walk_is_fold;
-    assign reclaim_end = walk_finish && !walk_is_fold;
+    assign reclaim_end = walk_finish && !walk_is_fold && !reuse_now;
     assign end_entry = gone_entry;
     assign end_target = survivor_entry;
 
-    // The port takes a command only while an entry is free after this cycle's open and walk end,
-    // so every accepted open takes effect in the next cycle and no open ever waits. A waiting
-    // open would leave its handle without an entry for the writes through it.
-    logic two_free;
+    // The port takes a command while an entry can be taken after this cycle's command and walk
+    // end, or while every handle is open, when no open can be legal. So every accepted open takes
+    // effect in the next cycle and no open ever waits. A waiting open would leave its handle
+    // without an entry for the writes through it.
+    logic [ENTRIES-1:0]  entry_usable;
+    logic                one_usable;
+    logic                two_usable;
+    logic [VERSIONS-1:0] handle_closed;
+    logic                handle_left;
+    logic                reclaim_pop;
 
-    assign two_free = |(entry_free & (entry_free - 1'b1));
-    assign entry_left = advance_clear || walk_finish || (command_open ? two_free : entry_available);
+    always_comb begin
+        for (int h = 0; h < VERSIONS; h++) begin
+            handle_closed[h] = !handle_open[h] && !(command_open && command_ver == 5'(h));
+        end
+    end
+
+    assign handle_left = command_commit || command_abort || |handle_closed;
+    assign entry_usable = entry_free | ({ENTRIES{reuse_ready}} & entry_select);
+    assign one_usable = |entry_usable;
+    assign two_usable = |(entry_usable & (entry_usable - 1'b1));
+    assign reclaim_pop = walk_queue_pop && !walk_queue_fold[walk_queue_head];
+    assign entry_left = advance_clear || !handle_left || fold_end || reclaim_pop
+                        || (command_open ? two_usable : one_usable);
 
     // entry free list
     always_ff @(posedge clk) begin
         if (!rst_n || advance_clear) begin
             entry_free <= {{(ENTRIES - 1){1'b1}}, 1'b0};
         end else begin
-            if (command_open) begin
+            if (command_open && !reuse_ready) begin
                 entry_free[free_index] <= 1'b0;
             end
-            if (walk_finish) begin
+            if (walk_finish && !reuse_now) begin
                 entry_free[gone_entry] <= 1'b1;
             end
         end

@@ -34,6 +34,7 @@ module ncs_version_table #(
     input  logic [7:0]                        accept_unit,
     output logic                              write_open,
     output logic                              write_known,
+    input  logic                              write_adopt,
     output logic                              write_new,
     output logic [ENTRIES-1:0]                write_entry,
 
@@ -364,7 +365,7 @@ module ncs_version_table #(
     end
 
     assign write_legal = write_valid && write_open;
-    assign write_known = |(write_column & write_entry);
+    assign write_known = |(write_column & write_entry) || write_adopt;
     assign write_new = write_legal && !write_known;
 
     // queries and writes in stage 1 name live entries, and every live entry but the root has a
@@ -439,6 +440,7 @@ module ncs_version_table #(
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(fold_end && write_legal));
+            assert (!(command_open && write_legal && write_entry[command_entry]));
         end
     end
 
@@ -450,7 +452,8 @@ module ncs_version_table #(
         logic         walk_mark;
         logic [255:0] row_next;
 
-        assign clear = advance_clear || ((fold_end || reclaim_end) && end_entry == EW'(e));
+        assign clear = advance_clear || ((fold_end || reclaim_end) && end_entry == EW'(e))
+                       || (command_open && command_entry == EW'(e));
         assign load = (fold_end && end_target == EW'(e)) || (write_legal && write_entry[e]);
         assign walk_mark = mark_valid && mark_entry == EW'(e);
         assign row_next = {256{!clear}} & (valid_row[e] | ({256{load}} & row_load) | ({256{walk_mark}} & mark_decode));
