@@ -50,9 +50,10 @@ that covers each case. The protocol models are described in the protocol model d
      - An open with every entry busy during a fold: with 16 handles open, handle 15 commits and
        is reopened at once while its only entry is still being folded.
      - high
-     - ``VERSIONS`` + 1 entries on a free list. An open takes any free entry and waits inside
-       the block only when none is free.
-     - ``nested`` (full nesting, commit and immediate reopen)
+     - ``VERSIONS`` + 1 entries on a free list. An open takes a free entry or the entry of a
+       running reclaim, and never waits inside the block (see R8).
+     - ``nested`` (full nesting, commit and immediate reopen); ``reopen_reclaim`` (writes
+       through a handle reopened into its reclaimed entry, then the free-slot count)
    * - R5
      - The advance waits for the last fold into the root, whose 512 pointer-map accesses push
        the CTU to about 13,150 cycles against 13,071.
@@ -80,14 +81,16 @@ that covers each case. The protocol models are described in the protocol model d
      - ``cmt_ready`` that depends on the handle that an open names has 95 ps of budget against
        about 200 ps needed, and holding it low while walks run costs over 1,000 cycles a CTU.
      - high
-     - A one-place command register drives ``cmt_ready`` from its full flag and a registered
-       free-entry flag, neither of which depends on the command. The port takes no command while
-       no entry is free, so an open never waits inside the block and the query and write ports
-       keep running. The wait also holds the commits and the advance, and near the end of a CTU
-       it takes the CTU over its budget. That is not fixed.
-     - placed timing of every ready output; ``nested`` (reopens that wait for an entry at the
-       command port, with writes and queries to the new handle behind them); ``reopen_ctu`` and
-       ``reopen_ctu_nested``, which fail
+     - A one-place command register drives ``cmt_ready`` from its full flag and registered
+       entry and handle flags, none of which depends on the command. The port waits only where
+       no entry can be taken and some handle is closed, so an open never waits inside the block
+       and the query and write ports keep running. An open takes an aborted entry once its
+       reclaim runs, so a reopen late in a CTU holds neither the commits nor the advance. Where
+       the folds of recent commits hold both spare entries the port still waits, and that is
+       open.
+     - placed timing of every ready output; ``nested`` (writes and queries to a reopened
+       handle); ``reopen_ctu`` and ``reopen_ctu_nested`` (within 13,071 cycles);
+       ``refold_ctu`` (the remaining wait)
    * - R9
      - A ready output accepts a transfer at the reset edge, so an open presented while
        ``rst_n`` falls is lost.

@@ -230,10 +230,15 @@ the above row loaded during the CTU the current one. The next above row starts e
 An advance counts from its acceptance to the first cycle in which the ports are open again. It first
 waits for the write input register, the write queue and the line-buffer input places to empty, and
 for the bottom-row stream of the previous advance to end (see Line-buffer output). Apart from the
-wait for the stream, an advance takes 42 to 77 cycles. The longest case needs writes to one unit
-through four handles queued just before the advance, behind a pointer-map bank that queries kept
-busy, together with pool-bank conflicts between the internal reads and the copies. When the advance
-has to wait for the stream, the ports open at most 59 cycles after the stream's last transfer.
+wait for the stream, an advance takes 42 to 77 cycles. The wait for the writes takes up to 21 of
+them. It is longest when four writes to one unit, each the first write of that unit through its own
+handle, are accepted just before the advance while queries keep the unit's pointer-map bank busy,
+and two earlier writes of new units in that bank, the later one of the same unit through a fifth
+handle, took the last two cycles that the queries left free in the bank. The reads and copies of the
+bottom row and the right column then take 39 to 56 cycles, according to the pool banks that hold
+those units. The specification (Advance) derives both figures and gives an input that takes 77
+cycles. When the advance has to wait for the stream, the ports open at most 59 cycles after the
+stream's last transfer.
 
 Line-buffer input
 -----------------

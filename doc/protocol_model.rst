@@ -98,8 +98,11 @@ when no slot is free. The port rule for free slots is one slot, because in this 
 its slot at stage 1 before another write can be accepted. The specification's four slots cover
 the registered free count of the real pipeline. In the model an open that finds no free entry
 waits, with the write port held, because a write behind such an open would otherwise hold up the
-walk end that frees the entry. The RTL takes no command while no entry is free, so it never reaches
-that state of the model, which explores more than the RTL can do there.
+walk end that frees the entry. The RTL's command port waits where no entry can be taken and an
+open could be legal, so it never reaches that state of the model, which explores more than the RTL
+can do there. The models do not have the RTL's reuse of an aborted entry by an open while its
+reclaim runs, nor the takeover of the old slot by a write through the new handle. That part of
+the protocol is checked by the testbench only (nested and reopen_reclaim runs).
 
 The RTL's fold rule fits in five minutes at six slots. Either direction at every walk start does
 not (it passed 7.3 million states at the limit), so it is run at five slots, where it covers every

@@ -28,23 +28,24 @@ about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline 
 and any stall. The interface specification (Advance) gives the advance's length, and queries stop
 only during the advance. Writes, commands and background walks leave the query and write ports
 running. The testbench's workload run measures the figure (``FIGURE ctu_cycles``) and the goal is
-13,071. With the RTL of commit 57b938d, ``scripts/run_bench.sh`` gives 13,047 cycles for the
-workload run's CTU and 13,043 for the nested run's CTU, and the runs measure advances of 42 to 53
-cycles.
+13,071. With the RTL of commit 8356dc9, ``scripts/run_bench.sh`` gives 13,047 cycles for the
+workload run's CTU, and the runs measure advances of 42 to 53 cycles.
 
-Two cases overrun the budget, and both are open. First, the command port takes no command while
-no entry would be free once the command in hand has taken effect (see Open), and that holds the
-advance and the commits as well as the opens. A search that keeps every handle open and reopens one
-into the last free entry shortly before the end of its CTU can then close the CTU only after the
-reclaim of the old entry, whose steps use the pointer-map cycles that queries leave free.
-The testbench's run ``reopen_ctu`` (every handle open with 71 units, an abort and a reopen after the
-12,990th query) takes 13,113 cycles, and ``reopen_ctu_nested``, which commits a chain of eleven
-handles into the root after the reopen, takes 13,115 (13,110 to 13,120 over eight seeds). Second,
-the interface specification's longest advance, 77 cycles, would overrun the 71, so a CTU of 13,000
-queries whose advance meets writes to one unit through four handles and pool-bank conflicts between
-its reads and copies would take 13,076 cycles. That figure comes from a derivation. The testbench's
-run ``advance_longest`` searched such inputs and found at most 71 cycles, so the case is neither
-shown nor ruled out.
+A search may reopen a handle late in a CTU. The run ``reopen_ctu`` keeps every handle open with 71
+units each and aborts and reopens one after the 12,990th query (13,044 cycles), or after the
+12,960th (13,044), and ``reopen_ctu_nested`` does the same in a chain of eleven handles and then
+commits the chain into the root before the advance (13,049). The reopen takes the aborted entry
+while its reclaim runs (see Open), so neither the advance nor the commits wait for the reclaim.
+
+Two cases remain open. First, the command port still waits where folds of recent commits hold both
+spare entries and a handle is closed (interface specification, Commit port), and that wait holds the
+advance too. The run ``refold_ctu`` commits, reopens and commits again one handle after the 12,990th
+query, and its advance waits 73 cycles for the first fold, so the CTU takes 13,113 cycles (13,050
+with the three commands after the 12,900th query). Second, an advance accepted with the 13,000th
+query may take 72 cycles, counted as the interface specification counts them, and the longest
+advance takes 77 (see Advance). Its drain of the queued writes takes up to 21 cycles and its reads
+and copies up to 56, against 3 and 39 at least, so such a CTU takes 13,076 cycles. The run
+``advance_longest`` drives the derived input and measures 77.
 
 Latency
 ~~~~~~~
@@ -92,17 +93,15 @@ Sizing of ``VERSIONS``
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The number of handles sets the size of the version table, whose bitmap alone holds (``VERSIONS`` +
-1) x 256 flops. The accepted range is 12 to 24. Fewer handles should limit how deep the search
-may nest, never its rate. The value is chosen after the first synthesis to come nearest to 50,000 placed
+1) x 256 flops. The accepted range is 12 to 24. Fewer handles should limit how deep the search may
+nest, never its rate. The value is chosen after the first synthesis to come nearest to 50,000 placed
 instances. The synthesised netlist had 100,354 cells at ``VERSIONS`` = 16 (flow synthesis of commit
 023b5cd), far above the target at any value in the range, so the release uses the smallest accepted
 value, 12. The workload run then closes a CTU in 13,047 cycles, 24 under the budget (see Cycle
-budget), and a search can nest eleven candidates below the root. With every handle in use, all
-entries can be taken, by open handles and by closed ones whose background walks have not ended. The
-command port then takes no command until an entry returns, so an open never waits inside the block
-and the query and write ports keep their rates. The commands wait instead, and near the end of a
-CTU that wait can take the CTU over its budget (see Cycle budget), so the number of entries does
-limit the rate there.
+budget), and a search can nest eleven candidates below the root. The number of entries limits the
+rate only where the folds of recent commits hold both spare entries while a handle is closed. The
+command port then waits until a fold ends, so that an open never waits inside the block and the
+query and write ports keep their rates (see Cycle budget for its cost).
 
 Size
 ~~~~
@@ -167,9 +166,11 @@ Open
 
 An open of handle *c* under parent *p* takes a free entry *n*, sets its parent to *p*'s top entry
 *t*, its ancestor row to *t*'s with bit *n* added, and makes *n* both the top and the base of *c*.
-Row *n* is already clear, because rows are cleared when entries are freed. The command port takes
-a command only while an entry is free once the command in hand has taken effect, so an open always
-finds one and takes effect in the cycle after its acceptance.
+The open clears row *n*. The entry is either free or the base entry of an aborted handle whose
+reclaim is the running walk (see Abort), and the open prefers the latter. The command port takes a
+command only where an entry can be taken once the command in hand has taken effect, or where every
+handle is open so that no open can be legal. An open therefore always finds an entry and takes
+effect in the cycle after its acceptance.
 
 Commit
 ~~~~~~
@@ -217,9 +218,17 @@ Abort
 An abort of handle *a* closes it at once, so that no later query or write can reach it, and puts a
 reclaim of its base entry *b* on the walk queue. The folds of *a*'s own committed children into
 *b* are ahead of it in the queue, so when the reclaim starts *b* holds everything that *a* wrote.
-The reclaim walks *b*'s row, reads each pointer word and frees *b*'s slot. Only after the last
-word has been read are *b*'s row and ancestor bit cleared and *b* put back on the free list, so a
-new open can never take an entry whose pointer fields are still being read.
+The reclaim copies *b*'s row into the walk's pending row when it starts, then reads each pointer
+word and frees *b*'s slot. At its end *b*'s row and ancestor bit are cleared and *b* goes back on
+the free list.
+
+An open may take *b* while its reclaim runs. The open clears *b*'s row, and the reclaim goes on
+from its copy. A write through the new handle to a unit that is still in the pending row, or in
+the walk's step register, is then an overwrite: it reads the old slot from *b*'s field and keeps
+it, and the unit leaves the pending row (a step that held it is dropped in the next cycle, while
+the queued write still blocks it). A write to a unit that the walk has already issued is new and
+takes a fresh slot, and its pointer-map access comes after the step's read. Such a reclaim ends
+without freeing *b* or clearing its row, and it need not wait for writes to *b*.
 
 Walk queue
 ~~~~~~~~~~
@@ -401,13 +410,60 @@ stage-5 data goes to the write queue and to the idle line-buffer input places as
 reserved slots instead of the response buffer: bottom-row units to the bottom-row copy,
 right-column units to the left column. The queries go out one per cycle while fewer than eight
 copies are held or in flight, so a copy that waits for a pool bank read by a later query can pause
-them. The interface specification (Advance) gives the length of the
-whole advance. When the last copy has been written, one cycle resets the version table
+them. When the last copy has been written, one cycle resets the version table
 (entry 0 for the root, all other entries free, every row and every pending walk cleared), the free
 map (all 920 slots free) and the quarantine, swaps the above-row buffers, marks the left column and
 the bottom-row copy valid, and starts the bottom-row stream. The ports open again in the next cycle,
 ``wr_ready`` among them, because the write port counts all 920 slots as free in the clearing cycle.
 Outstanding walks are simply cancelled, because every slot becomes free at once.
+
+The length of an advance is counted from its acceptance in cycle *A* to the first cycle in which
+the ports are open again, without the wait for the stream. It has three stages:
+
+==============================================  ===  ===  ==========================================
+stage                                           min  max  longest case
+==============================================  ===  ===  ==========================================
+drain, from *A* to the first internal query     3    21   four new-unit writes to one pointer word
+                                                          behind two held write-backs
+internal queries, to the cycle after the last   32   48   runs of reads from the pool bank of the
+                                                          oldest held copy
+finish, to the clearing cycle included          7    9    copies still held after the last query
+whole advance                                   42   77   queries and finish together at most 56
+==============================================  ===  ===  ==========================================
+
+Drain. The command register holds the advance from *A* + 1, the drain starts in *A* + 2, and the
+first internal query goes out in the cycle after the first drain cycle that finds the write input
+register and the write queue empty, so in *A* + 3 at the earliest. After *A* no query, write or walk
+step takes a pointer-map bank, and a bank serves only the queued writes and the write-backs left
+from before. A write of a unit that is new to its version reads the pointer word and writes it
+back, and the word stays locked from the read's grant *g* until *g* + 3, so four such writes of
+one unit through four handles are granted at least four cycles apart. Queries that claim the
+unit's bank in every cycle up to *A* hold back the first grant to *A* + 1. They can also hold back
+the write-backs of two earlier new-unit writes of that bank, which then go out in *A* + 1 and
+*A* + 2 and keep the queue's access waiting. When the second of them wrote the same unit through a
+fifth handle, its word stays locked in *A* + 3 too. The four writes are then granted in *A* + 4,
+*A* + 8, *A* + 12 and *A* + 16, the last pool write goes out in *A* + 19, and the first internal
+query in *A* + 21. No more than two write-backs can wait, because a bank takes a new-unit write
+only while fewer than two modified words are in flight or waiting. Loads left in the line-buffer
+input places are written by *A* + 6, well inside that time.
+
+Queries and copies. The copy of the *k*-th internal query goes to pool bank (*k* + 2) mod 4 and
+leaves stage 5 five cycles after its query. It takes a line-buffer input place while fewer than four
+are full, and the write queue otherwise. The places and the queue each write only their oldest copy,
+one per cycle. That copy waits while an internal query reads the same pool bank, and in the write
+queue also while the oldest line-buffer copy wants that bank. With five copies in flight, three held
+copies use up the eight credits and stop the queries. Without conflicts the queries take 32 cycles
+and the finish 7. An exhaustive search over the pool bank of every edge unit, or none for an
+unwritten unit, in a cycle model of these rules gives at most 56 cycles from the first internal
+query to the open ports. The model agrees exactly with the RTL on the 1,221 trials of the
+testbench's run ``advance_longest`` whose write unit is not an edge unit. One input that takes 56
+cycles leaves the bottom row's units at x = 0 to 3 and the right column's unit at y = 2 unwritten,
+and keeps the others in pool banks 2 and 1 in runs, ``----22221111122222-222221111122`` for x = 0 to
+15 and then y = 0 to 14.
+
+The two parts add up, because the queries start with the write queue and the input places empty.
+With both inputs together the advance takes 77 cycles, which the testbench's run
+``advance_longest`` measures (see Cycle budget per CTU).
 
 Line buffer
 ~~~~~~~~~~~

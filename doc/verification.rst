@@ -16,6 +16,7 @@ in every cycle and ``reg_rdata`` outside an acknowledge. After every core reset 
 four readies, ``rsp_valid`` and ``lbo_valid`` low in the first cycle after ``rst_n`` rises and the
 readies high in the second. Each run reads ``VERSIONS`` from the ``ID``
 register and sizes its handle loops from it, so the bench serves every accepted value.
+``scripts/run_bench.sh --versions N`` builds the bench with the design at ``VERSIONS`` = *N*.
 
 ================  ============================================================================
 run               contents
@@ -53,6 +54,11 @@ power_up          the register port's request state deposited as a write of 0 to
                   exact counts; runs only in ``make bench``, whose build binds
                   ``tb/ncs_tb_start_state.sv`` into the design
 random (2 seeds)  legal and illegal traffic with back-pressure and occasional resets
+reopen_ctu        a CTU of 13,000 queries with an abort and a reopen late in it, run twice,
+(2 runs)          and the same with nested handles (``reopen_ctu_nested``), see Cycle budget
+                  runs
+reopen_reclaim    writes through a handle whose open took an aborted handle's entry, and the
+                  free-slot count after each, see Entry reuse
 ================  ============================================================================
 
 In the first cycle with ``lbi_ready`` high after an advance the bench requires ``wr_ready`` and
@@ -62,22 +68,32 @@ until then.
 Ready rules and entries
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block has ``VERSIONS`` + 1 entries, and a commit or an abort returns its entry only when its
-walk ends. With every handle open, a reopen can therefore find no entry free after it. An open
-never waits inside the block. ``cmt_ready`` stays low instead, so the next command waits at the
-port, and writes through the reopened handle are ordinary writes from the cycle after its open.
+The block has ``VERSIONS`` + 1 entries. An open takes one, a commit's entry returns when its fold
+ends, and an aborted handle's entry can be taken again as soon as its reclaim starts. A reopened
+handle and the reclaim still running on its entry therefore hold one entry between them.
+``cmt_ready`` waits only while no entry can be taken and some handle other than the root is
+closed, so with every handle open it never waits. An open never waits inside the block, and
+writes through the new handle are ordinary writes from the cycle after its open.
 
-The bench cannot see a walk end, so it follows the walks from the ports. It keeps the walks of the
-legal commits and aborts in a list, oldest first, because one walk runs at a time and they end in
-order. A walk leaves the list when ``cmt_ready`` is high with more walks listed than the free
-entry allows (``VERSIONS`` less the open handles), or when its bound runs out. The bound is 40
-cycles plus 6 for every unit of the rows that the walk can read (the aborted handle's units, or
-the winner's and the parent's for a fold), counted from the end of the walk before it. It grows by
-one cycle for every cycle within 4 cycles of an accepted query or 12 of a line-buffer transfer,
-because those can take the walk's banks, and by 4 for every accepted write. The list also holds the
-slots that each walk frees, which count as free 10 cycles after the walk leaves it, and one slot
-for every write that the model takes as an overwrite while a walk is listed, because such a write
-can take a slot of its own until a fold reaches its unit.
+The bench cannot see a walk start or end, so it follows the walks from the ports. It keeps the
+walks of the legal commits and aborts in a list, oldest first, because one walk runs at a time and
+they end in order. A listed fold holds an entry. A listed reclaim holds one only until it starts,
+and only the walk at the head of the list is known to have started, two cycles after its abort
+when no walk was listed ahead of it, three cycles after the walk before it left the list, or at
+once when ``cmt_ready`` proves it. So the entries held are at most the open handles, the listed
+folds and the listed reclaims other than a started head. When ``cmt_ready`` is high while a handle
+other than the root is closed, an entry could be taken. The walk that runs must then be one whose
+count of held entries leaves one free, so every walk ahead of the first such walk in the list has
+ended and leaves it. A walk also leaves the list when its bound runs out. The bound is 40 cycles
+plus 6 for every unit of the rows that the walk can read (the aborted handle's units, or the
+winner's and the parent's for a fold), counted from the end of the walk before it. It grows by one
+cycle for every cycle within 4 cycles of an accepted query or 12 of a line-buffer transfer,
+because those can take the walk's banks, and by 4 for every accepted write. The list also holds
+the slots that each walk frees, which count as free 10 cycles after the walk leaves it, and one
+slot for every write that the model takes as an overwrite while a walk is listed, because such a
+write can take a slot of its own until a fold reaches its unit. A write that takes over a slot
+of an aborted version is counted by the model as a new slot while its reclaim still lists the old
+one, which makes the count of free slots lower than the block's, never higher.
 
 The write queue is followed the same way. A write counts as queued until 6 cycles after its
 acceptance and 2 after the write before it, 8 more behind a queued write of its own unit (the
@@ -87,8 +103,9 @@ transfers move these bounds too.
 In every run the bench then requires:
 
 - ``qry_ready`` high whenever ``rsp_ready`` has been high for 16 cycles and no advance is running
-- ``cmt_ready`` low, outside an advance and the cycle after an accepted command, only while the
-  open handles and the listed walks together reach ``VERSIONS`` + 1
+- ``cmt_ready`` high, outside an advance and the cycle after an accepted command, while every
+  handle is open or while the open handles, the listed folds and the listed reclaims that may not
+  have started hold at most ``VERSIONS`` entries
 - ``wr_ready`` low only in the cycle after an accepted write, during an advance, while four
   writes can be queued, or while fewer than five slots can be free by the model's count less the
   slots that the listed walks hold
@@ -96,7 +113,12 @@ In every run the bench then requires:
 We checked these bounds against the block's own walk count, write-queue count and free-slot count
 with a scratch copy of the bench that read them from inside the design, in the runs of
 ``scripts/run_bench.sh`` and in ``backpressure``, ``resets`` and ``random`` with seeds 1 to 10. No
-bound was crossed. The rules are sound but loose. Under a steady query stream every accepted write
+bound was crossed. That check was made while a reclaim still held its entry to its end. The start
+of a reclaim, which the present rule adds, has not been checked against the design in that way,
+and its bound rests on the interface specification's open two cycles after the abort. The runs of
+``scripts/run_bench.sh``, ``random`` with seeds 3 to 10, and ``backpressure``, ``resets``,
+``nested`` and ``reopen_reclaim`` with seeds 1, 2 and 5 pass with it. The rules are sound but
+loose. Under a steady query stream every accepted write
 stays counted as queued, so the ``wr_ready`` rule then catches a port that stops before four
 writes have gone in, but not one that only slows. A walk's bound is several times its real length
 (a reclaim of 71 units runs 72 cycles against a bound of at least 466), so ``cmt_ready`` may stay
@@ -106,54 +128,70 @@ The summary line of each run counts the cycles in which each rule left no reason
 ================  ===============  ======================  =======================
 run               cycles (about)   ``wr_ready`` held high  ``cmt_ready`` held high
 ================  ===============  ======================  =======================
-workload          40,000           572                     35,172
-nested            130,000          71,977                  117,095
-random, seed 1    25,600           236                     20,540
+workload          40,000           571                     35,747
+nested            130,000          68,992                  120,286
+random, seed 1    25,600           207                     20,819
 ================  ===============  ======================  =======================
 
-With the check made on a scratch copy of the RTL whose ``cmt_ready`` also stays low while exactly
-one entry is free, the nested run fails at cycle 14,470 and the workload run at cycle 4,168
-(``cmt_ready low with at most 12 of 13 entries in use``). With ``cmt_ready`` high during an advance,
+On a scratch copy with the RTL of commit c5e6232, whose ``cmt_ready`` stayed low while no entry
+was free, the nested run fails at cycle 14,791 (``cmt_ready low with every handle open``) and the
+workload run at cycle 7,535 (``cmt_ready low with at most 12 of 13 entries held``), where five
+listed walks include reclaims that must have started. With ``cmt_ready`` high during an advance,
 or low in the cycle after one, the advance run fails at its first advance.
 
 Reopens with every entry in use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These cases of the nested run check the rule at exact cycles. Every handle is open under the root,
-so only one entry is spare. A reopen takes it, and the next abort waits at the command port until
-the reclaim of the first one ends.
+so only one entry is spare. A handle that is aborted and opened again takes its old entry while the
+reclaim runs, and no command waits, because every handle is open. The cases that were written for
+a wait after such a reopen now require that the abort does not wait and that the open is accepted
+two cycles after its abort. A wait needs a closed handle as well, and the cases reach it by a
+commit, a new open and a second commit of one handle within one fold, which leaves both spare
+entries in folds.
 
 ==========================  ================================================================
 case                        requirement
 ==========================  ================================================================
-write after a reopen        the abort of handle 2 waits for handle 1's reclaim of 200 units,
-                            then writes through handle 3 and one through the reopened handle
-                            2, 0 to 24 cycles after its open, are each accepted when offered
-                            (at 0 together with the open, so the write is dropped as a write
-                            to a closed handle)
-CTU with reopens            the query-stream CTU above, in which the second abort of each pair
-                            must wait, with a write through the first reopened handle 3 cycles
-                            after its open and through the second 2, 9 and 24 cycles after its
-                            open, each accepted when offered, and the CTU within 13,071 cycles
+write after a reopen        handle 1, with 200 units, is aborted and opened again two cycles
+                            later, and the abort of handle 2 must not wait; handle 2's entry
+                            stays held behind handle 1's reclaim, so its reopen takes the spare
+                            entry and every entry is held; then writes through handle 3 and one
+                            through the reopened handle 2, 0 to 24 cycles after its open, are
+                            each accepted when offered (at 0 together with the open, so the
+                            write is dropped as a write to a closed handle)
+CTU with reopens            the query-stream CTU above, in which every open must be accepted two
+                            cycles after its abort and no abort may wait, with a write through
+                            the first reopened handle 3 cycles after its open and through the
+                            second 2, 9 and 24 cycles after its open, each accepted when
+                            offered, and the CTU within 13,071 cycles
 write rate                  after a reopen, 32 writes through other handles, alone, with one
                             through the reopened handle among them, and with one behind a
                             dropped write to an outside position, all one every other cycle
-writes through the          handle 2's reclaim keeps ``cmt_ready`` low after its reopen, and
-reopened handle             ``cmt_ready`` must rise at the same offset as in a trial with no
-                            write, or one cycle later, in trials with a write offered 0, 1 and 2
-                            cycles after the open, two writes of one unit 4 cycles apart, and
-                            the second of them offered from 2 cycles before the reclaim's end to
-                            1 cycle after it; every write is accepted when offered, ``wr_ready``
-                            is high in every cycle that follows no accepted write, and queries
-                            through the handle and its parent in every cycle return the later
-                            write
-commit behind the writes    a commit of the reopened handle offered behind two writes through it
-                            is accepted when ``cmt_ready`` rises, and the parent then sees both
-                            writes with no write error
+reopen behind a fold        the deepest handle of a full chain is committed, opened again and
+                            committed again; the second commit must not wait, and the reopen
+                            after it, which waits for the first fold, must be accepted within
+                            40 cycles for a 200-unit winner into a 2-unit parent and for a
+                            2-unit winner into a 202-unit parent
+writes through the          handle 2, with the 64 units of pointer-map bank 0, is aborted and
+reopened handle             opened again under handle 3, then handle 5 (under handle 4) is
+                            committed, opened again and committed again in the next three
+                            command cycles; ``cmt_ready`` stays low until the empty fold of
+                            handle 5, which runs behind handle 2's reclaim, ends, and it must
+                            rise at the same offset from the reopen as in a trial with no write,
+                            or one cycle later, in trials with a write offered 0, 1 and 2 cycles
+                            after the open, two writes of one unit 4 cycles apart, and the
+                            second of them offered from 2 cycles before that rise to 1 cycle
+                            after it; every write is accepted when offered, ``wr_ready`` is high
+                            in every cycle that follows no accepted write, and queries through
+                            the handle and its parent in every cycle return the later write
+commit behind the writes    a commit of the reopened handle, offered behind two writes through
+                            it and the commands on handle 5, is accepted when ``cmt_ready``
+                            rises, and the parent then sees both writes with no write error
 write rate across reopens   see below
 ==========================  ================================================================
 
-The last case reproduces the fault of the earlier design, in which an open that found no entry
+The last case reproduces the fault of an earlier design, in which an open that found no entry
 waited in the block and writes through its handle were parked beside the write pipeline. After a
 core reset, handles 1 to 11 are opened under the root one every other cycle, and every handle *h*
 writes the 71 units (7 *i* + 13 *h*) mod 256, 852 slots in all. In the first part handles 3 and 4
@@ -163,38 +201,58 @@ the second part handles 7 and 8 are aborted and reopened, handle 8 writes units 
 root queries unit 1 in every cycle for 1,500 cycles while it rewrites its units outside pointer-map
 bank 1. The queries start three cycles after the write of unit 33. That unit is in bank 1 as well,
 so queries started with it would hold it at the head of the write queue, and the root's writes
-would queue behind it, as the interface specification allows. Each open must be accepted in the
-second cycle after its abort, each second abort must wait, the write port must take a write every
-other cycle from the cycle after the open of handle 4 or 8 until the last write or query, with
-``wr_ready`` high in every cycle that follows no accepted write, and the query port must take a
-query in every cycle. The case prints how long ``cmt_ready`` was low before each command.
+would queue behind it, as the interface specification allows. The four commands of each part must
+be accepted every other cycle, the write port must take a write every other cycle from the cycle
+after the open of handle 4 or 8 until the last write or query, with ``wr_ready`` high in every
+cycle that follows no accepted write, and the query port must take a query in every cycle. The
+case prints how long ``cmt_ready`` was low before each command.
 
-With ``scripts/run_bench.sh`` on the RTL of commit 57b938d, all runs pass. In this case the second
-abort of each pair waits 72 cycles, the writes run one every other cycle throughout, and
-``cmt_ready`` stays low for 1,522 cycles after the open of handle 8, because the queries hold back
-the reclaim of handle 8's units in bank 1. The query-stream CTU takes 13,041 cycles without writes
-and 13,043 with them, and the workload run gives ``FIGURE ctu_cycles 13047``. The reopen trials see
-handle 2's reclaim end 19 cycles after its reopen, and ``cmt_ready`` rises one cycle later only
-where the second write is offered 2 cycles before that. The same bench on the RTL of commit cb69e6c,
-with the parked writes, fails the case in both parts. In the first part the write port stops for 70
-cycles, and the root's first write goes in with the rise of ``cmt_ready``. In the second the open of
-handle 8 waits for the reclaim of handle 7, whose steps in bank 1 wait for the queries, so the port
-stops for the whole query stream:
+With ``scripts/run_bench.sh`` on the RTL of commit 8356dc9, all runs pass. No command of these
+cases waits, the writes run one every other cycle throughout, and the query-stream CTU takes 13,042
+cycles without writes and 13,043 with them. The reopen behind a fold waits 4 cycles in both
+directions. In the reopen trials ``cmt_ready`` rises 72 cycles after the reopen of handle 2, and
+one cycle later only where the second write is offered 2 cycles before that. The workload run gives
+``FIGURE ctu_cycles 13047``.
 
-.. code-block:: text
+Entry reuse
+~~~~~~~~~~~
 
-   write rate across reopens, part 1: the abort of handle 4 waited 0 cycles, though the reopen of handle 3 took the last free entry
-   write rate across reopens, part 1: wr_ready low in 70 cycles that followed no accepted write, at offsets 4 to 73 from cycle 124305
-   write rate across reopens, part 1: write 3 accepted in cycle 124379, 72 cycles after the one before
-   write rate across reopens, part 2: the abort of handle 8 waited 0 cycles, though the reopen of handle 7 took the last free entry
-   write rate across reopens, part 2: wr_ready low in 1499 cycles that followed no accepted write, at offsets 4 to 1502 from cycle 124529
+The ``reopen_reclaim`` run covers writes through a handle whose open took an aborted handle's
+entry (interface specification, Write port, Capacity). Every handle is open under the root except
+handle 11, which is under handle 10, and handle 3 holds the 66 units (7 *i* + 39) mod 256, which
+fall in all four pointer-map banks. Handle 3 is aborted and opened again two cycles later, and
+queries through handle 3 and the root follow in every cycle. In most trials handle 11 is then
+committed, opened again and committed again, so that ``cmt_ready`` rises only after the reclaim
+and the empty fold behind it have ended, which dates the reclaim's end at the ports. The trials
+write through handle 3 both units of the aborted version and units that it did not hold:
 
-The run-wide ``wr_ready`` rule fails there too, in every one of those cycles.
+- four writes at offsets 1 to 7 from the reopen and four around the middle of the reclaim
+- the same with one more held unit and a second write of a taken-over unit, in 12 trials that
+  move them from 24 cycles before the rise of the trial above to 2 cycles after it
+- all 66 held units again, one every other cycle from the cycle after the reopen
+- four writes, then a second abort of handle 3 12 cycles after the reopen or half-way through the
+  reclaim, then a new open of handle 3 and 8 writes through it
+
+Every response is checked against the model. After each trial the block is left idle, and
+``STATUS`` must read the model's count of free slots, first with handle 3 open and again after its
+abort, so that a slot freed twice or never shows as a wrong count.
+
+On the RTL of commit 8356dc9 the run passes. With no write, ``cmt_ready`` rises 102 cycles after
+the reopen, and 89 to 97 cycles after it in the trials with writes, which shows the takeovers
+shortening the reclaim. The sweep puts the extra held unit 26 to 1 cycles before that rise. Made
+with a scratch copy of the RTL in which a taken-over unit stays in the reclaim's pending row, the
+run fails at cycle 4,015, where ``STATUS`` reads 891 free slots against the model's 888, and the
+allocator's assertion stops the run soon after. The nested run passes with that change, since its
+writes through reused entries never hit a unit of the aborted version.
+
+``nested`` and ``reopen_reclaim`` also pass at ``VERSIONS`` = 24
+(``scripts/run_bench.sh --versions 24``).
 
 Not covered: a reset while every entry is in use (the random and resets runs fill the entries
-only by chance), the exact cycle in which a walk ends, which the ports do not show, and a write
-port that slows under a steady query stream. ``VERSIONS`` other than 12 has not been run with
-these cases.
+only by chance), the exact cycle in which a walk starts or ends, which the ports do not show, and
+a write port that slows under a steady query stream. Which unit a takeover hits before the reclaim
+frees it is not seen either, so the reuse trials cover both outcomes without telling them apart.
+Of the runs, only ``nested`` and ``reopen_reclaim`` have been made at ``VERSIONS`` = 24.
 
 The register crossing has a bench of its own, ``tb/ncs_regs_tb.sv``, which drives ``ncs_regs``
 alone, because it must move the phase of ``reg_clk`` against ``clk`` and watch the read-data
@@ -216,26 +274,32 @@ clone).
 Cycle budget runs
 ~~~~~~~~~~~~~~~~~
 
-Three more runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of the
-specification (Cycle budget per CTU). The reopen runs fail on the present RTL, so all three stay out
-of ``design.json`` and out of the default list of ``scripts/run_bench.sh``. They run with
-``--misses``, or one at a time with ``test=NAME``. Every response is checked against the model as in
-the other runs.
+Five runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of the specification
+(Cycle budget per CTU). The three reopen runs pass and are part of the default list of
+``scripts/run_bench.sh`` and of ``design.json``. ``refold_ctu`` overruns the budget and
+``advance_longest`` is a search, so these two stay out of both and run with ``--misses``, or one at
+a time with ``test=NAME``. Every response is checked against the model as in the other runs.
 
 ``reopen_ctu`` opens handles 1 to 11 under the root after the start-up reset, and every handle *h*
 writes the 71 units (7 *i* + 13 *h*) mod 256. After 100 idle cycles, queries run one per cycle at
 random inside units through random open handles, 13,000 in all, with ``rsp_ready`` high and no
 line-buffer traffic. From the cycle after the 12,990th query is accepted, an abort of handle 9 and a
-new open of handle 9 are offered, each until accepted. The open takes the last free entry, since 9's
-old entry is busy until its reclaim ends. The advance is offered from the cycle after the last query,
-and the first query of the next CTU from the cycle after the advance is accepted. The CTU runs from
-its first query to that query, and the run fails above 13,071 cycles. ``+reopen_after=N`` moves the
-abort and the open behind the *N*\ th query.
+new open of handle 9 are offered, each until accepted. The open takes 9's old entry while its
+reclaim runs, and no command waits, because every handle is open. The advance is offered from the
+cycle after the last query, and the first query of the next CTU from the cycle after the advance is
+accepted. The CTU runs from its first query to that query, and the run fails above 13,071 cycles.
+``+reopen_after=N`` moves the abort and the open behind the *N*\ th query.
 
 ``reopen_ctu_nested`` nests handles 1 to 11, each opened under the one before, with the same writes.
 After the 12,960th query, handle 11 is aborted and opened again under handle 10, and handles 11, 10,
 ..., 1 are committed in that order, each at the first cycle that ``cmt_ready`` allows. The advance
 follows the last query and the last commit.
+
+``refold_ctu`` is built as ``reopen_ctu``, but with handle 11 under handle 10. After the 12,990th
+query handle 11 is committed, opened again under handle 10 and committed again. The second commit
+leaves handle 11 closed and both spare entries in folds, so the advance waits at the command port
+until the first fold ends. That fold walks 71 units in pointer-map cycles that the queries leave
+free. ``+reopen_after=N`` moves the three commands behind the *N*\ th query.
 
 ``advance_longest`` searches for the longest advance. Handles 1 to 3 are open under the root, and the
 root holds the bottom row and the right column. Writes to one unit through handles 0 to 3 go in one
@@ -251,30 +315,48 @@ slots or the query unit. ``+advance_random`` and ``+advance_climb`` set the coun
 ``+advance_verbose`` prints every trial. The run fails when an advance takes more than 72 cycles,
 which is what an advance accepted with the 13,000th query may take.
 
-With the RTL of commit 57b938d (seed 1):
+A trial can also hold two write-backs. Handle 4 is then open too, and a new unit of the same
+pointer-map bank through the root and the write unit through handle 4 are written just before the
+four writes. Two queries of another bank leave the bank free for their pointer-map reads, and the
+queries after them keep both write-backs waiting until the advance. These trials leave the query
+unit unwritten, since its pool reads could keep the two writes in the write queue and stop the
+port. The random inputs and the local search choose this too. The run starts with the longest
+case that the specification derives (see Advance there): the edge units by pool bank
+``----22221111122222-222221111122``, four writes to unit 0 with the last one in the advance's
+cycle, and two write-backs held.
 
-====================================  =======  ======================================================
+With the RTL of commit 8356dc9 (seed 1):
+
+====================================  =======  =====================================================
 run                                   cycles   events (cycle offsets from the CTU's first query)
-====================================  =======  ======================================================
-``reopen_ctu``                        13,113   abort at 12,990, open at 12,992, ``cmt_ready`` then
-                                               low 75 cycles, advance at 13,069 (70 cycles after the
-                                               last query), next query 44 cycles after it
-``reopen_ctu +reopen_after=12960``    13,090   ``cmt_ready`` low 82 cycles after the open
-``reopen_ctu +reopen_after=12900``    13,047   passes, ``cmt_ready`` low 99 cycles after the open
-``reopen_ctu_nested``                 13,115   abort at 12,960, open at 12,962, commit of 11 at
-                                               13,044 after 80 cycles of ``cmt_ready`` low, commit
-                                               of 1 at 13,064, advance at 13,066, next query 49
-                                               cycles after it
-``advance_longest``                   71       passes, 1,320 trials
-====================================  =======  ======================================================
+====================================  =======  =====================================================
+``reopen_ctu``                        13,044   abort at 12,990, open at 12,992, no wait, advance at
+                                               13,000 with the last query, next query 44 cycles
+                                               after it
+``reopen_ctu +reopen_after=12960``    13,044   as above, abort at 12,960
+``reopen_ctu_nested``                 13,049   abort at 12,960, open at 12,962, commits of 11 to 1
+                                               from 12,964 to 12,984 every other cycle, advance at
+                                               13,000, next query 49 cycles after it
+``refold_ctu``                        13,113   misses: commits at 12,990 and 12,994, advance at
+                                               13,069 after 73 cycles of ``cmt_ready`` low, next
+                                               query 44 cycles after it
+``refold_ctu +reopen_after=12900``    13,050   passes, advance 6 cycles after the last query
+``advance_longest``                   77       fails, 387 of 1,321 trials take 77 cycles and
+                                               665 take more than 72
+====================================  =======  =====================================================
 
-Over seeds 1 to 8 the reopen runs give 13,110 to 13,114, 13,084 to 13,092 (at 12,960), 13,044 to
-13,050 (at 12,900) and 13,112 to 13,120 (nested). ``advance_longest`` found at most 71 cycles with
-seed 1 and, with ``+advance_climb=3000``, 69 to 71 with seeds 2 to 7. The longest input of seed 1
-leaves four edge units unwritten (``13202-2111-011100002-3300122-32`` for the bottom row x = 0 to 15
-and the right column y = 0 to 14, by pool bank) and writes unit 245 with the last write 3 cycles
-before the advance. No trial reached the 77 cycles that the interface specification (Advance) gives
-as the longest, so that bound is not shown by the bench.
+``refold_ctu`` gives 13,113 with seeds 2 to 4 as well. The second commit holds the port as long as
+the first fold runs, so the refold fits the budget only well before the end of the CTU, as after
+the 12,900th query. With the RTL of commit c5e6232 the reopen runs gave 13,113, 13,090 and 13,115.
+
+On that RTL, over seeds 1 to 8, the reopen runs gave 13,110 to 13,114, 13,084 to 13,092 (at 12,960),
+13,044 to 13,050 (at 12,900) and 13,112 to 13,120 (nested).
+
+``advance_longest``'s first trial, the derived case, takes 77 cycles, the bound that the
+specification derives, and no trial takes longer. Without held write-backs the longest advance is
+74 cycles, and the search alone, before it had held write-backs, found at most 71. On every trial
+whose write unit is not an edge unit, the advance takes the specification's cycle model of the
+queries and copies plus 18 cycles of drain, or 21 with held write-backs.
 
 Mutants and coverage
 --------------------

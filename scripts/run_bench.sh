@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the testbenches with Verilator and runs every test.
-# Usage: scripts/run_bench.sh [--no-build] [--build DIR] [--misses] [test=NAME ...]
+# Usage: scripts/run_bench.sh [--no-build] [--build DIR] [--versions N] [--misses] [test=NAME ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,16 +23,19 @@ runs=(
   "+test=power_up"
   "+test=random +seed=1"
   "+test=random +seed=2"
-)
-period_ns=1.25
-
-# Runs of the CTU cycle budget: reopens late in a CTU, which the present RTL misses, and the search
-# for the longest advance. They stay out of design.json and of the default list, and run with
-# --misses or by name.
-misses=(
   "+test=reopen_ctu"
   "+test=reopen_ctu +reopen_after=12960"
   "+test=reopen_ctu_nested"
+  "+test=reopen_reclaim"
+)
+period_ns=1.25
+
+# Runs that miss the CTU cycle budget, and the search for the longest advance. They stay out of
+# design.json and of the default list, and run with --misses or by name. refold_ctu overruns: the
+# second commit of the refold leaves both spare entries in folds, so the advance waits at the
+# command port for a fold of 71 units that queries slow down.
+misses=(
+  "+test=refold_ctu"
   "+test=advance_longest"
 )
 
@@ -42,6 +45,7 @@ regs_run="regs_crossing"
 
 build_bench=1
 run_misses=0
+versions=
 selected=()
 while [ $# -gt 0 ]; do
   arg=$1
@@ -49,6 +53,7 @@ while [ $# -gt 0 ]; do
   case "$arg" in
     --no-build) build_bench=0 ;;
     --build) build=$1; shift ;;
+    --versions) versions=$1; shift ;;
     --misses) run_misses=1 ;;
     test=*) selected+=("$arg") ;;
     *) echo "run_bench: unknown argument $arg" >&2; exit 2 ;;
@@ -71,7 +76,11 @@ if [ "$build_bench" = 1 ]; then
     fi
   done
   echo "run_bench: building"
-  if ! verilator --binary --timing -j 4 --top-module ncs_tb -Wno-fatal -Wno-lint -Wno-style \
+  defines=()
+  if [ -n "$versions" ]; then
+    defines=("+define+NCS_VERSIONS=$versions")
+  fi
+  if ! verilator --binary --timing -j 4 --top-module ncs_tb -Wno-fatal -Wno-lint -Wno-style "${defines[@]}" \
       -Itb tb/ncs_model.sv tb/ncs_tb.sv tb/ncs_tb_start_state.sv "${rtl[@]}" "${models[@]}" \
       --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
       --Mdir "$build/obj" -o ncs_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \

@@ -67,7 +67,12 @@ module ncs_tb;
   logic [7:0]   scan_in = 0;
   logic [7:0]   scan_out;
 
+  // a build at another accepted size defines NCS_VERSIONS
+`ifdef NCS_VERSIONS
+  ncs #(.VERSIONS(`NCS_VERSIONS)) dut (.*);
+`else
   ncs dut (.*);
+`endif
 
   // Run state
   string   test_name = "workload";
@@ -163,10 +168,12 @@ module ncs_tb;
   longint     since_reset = 0;
   longint     reset_end_cycle = -1;
 
-  // Walks of accepted commits and aborts, oldest first. One walk runs at a time, and each holds
-  // an entry and the slots that it frees until it ends. The bench cannot see a walk end, so it
-  // keeps a walk until the walk must have ended: when cmt_ready shows a free entry that needs
-  // fewer walks, or when its bound runs out (walk_due).
+  // Walks of accepted commits and aborts, oldest first. One walk runs at a time and holds the
+  // slots that it frees until it ends. A fold holds its entry until it ends, a reclaim only until
+  // it starts, since an open can then take the entry. The bench cannot see a walk start or end,
+  // so it keeps a walk until the walk must have ended: when cmt_ready shows an entry that could
+  // not be taken with the walk still running, or when its bound runs out (walk_due). The walk at
+  // the head has started from cycle head_start on.
   typedef struct {
     longint accepted;
     bit     fold;
@@ -181,6 +188,7 @@ module ncs_tb;
 
   walk_t      walks[$];
   longint     walk_due = 0;
+  longint     head_start = 0;
   release_t   slot_releases[$];
   int         releasing_slots = 0;
   longint     walks_retired_by_ready = 0;
@@ -478,12 +486,14 @@ module ncs_tb;
   localparam int QUEUE_LOCK_CYCLES = 8;
   localparam int QUEUE_FOLD_CYCLES = 2;
   localparam int QUARANTINE_CYCLES = 10;
+  localparam int WALK_START_CYCLES = 3;
 
   int command_slots_before;
   int command_steps;
 
   function automatic void clear_walks();
     walks.delete();
+    head_start = 0;
     slot_releases.delete();
     releasing_slots = 0;
   endfunction
@@ -507,8 +517,12 @@ module ncs_tb;
     walk.steps = command_steps;
     walk.slots = command_slots_before - model.used_slots;
     walks.push_back(walk);
-    if (walks.size() == 1)
+    if (walks.size() == 1) begin
       start_walk_bound(cycle + 1);
+
+      // an open two cycles after an abort with no walk ahead takes the aborted entry
+      head_start = cycle + 2;
+    end
   endfunction
 
   function automatic void start_walk_bound(longint start);
@@ -524,6 +538,26 @@ module ncs_tb;
     slot_releases.push_back(freed);
     releasing_slots += walk.slots;
     start_walk_bound(cycle);
+    head_start = cycle + WALK_START_CYCLES;
+  endfunction
+
+  // Entries held by the listed walks when the walk at index running is the one that runs. A
+  // reclaim that has started holds none, because its entry can be taken, or an open handle has
+  // taken it and counts for it.
+  function automatic int walk_entries(int running);
+    int count = 0;
+    for (int i = running; i < walks.size(); i++)
+      if (walks[i].fold || i > running)
+        count++;
+    return count;
+  endfunction
+
+  // At most this many entries can be held, counting the head's reclaim until it must have started
+  function automatic int entries_held_bound();
+    int held = model.open_handles() + walk_entries(0);
+    if (walks.size() > 0 && !walks[0].fold && cycle < head_start)
+      held++;
+    return held;
   endfunction
 
   // A write that the model takes as an overwrite can still take a slot of its own while a fold
@@ -605,21 +639,31 @@ module ncs_tb;
     end
 
     // cmt_ready: outside an advance and the cycle after an accepted command it is low only while
-    // every entry is in use, by an open handle or by a walk that may not have ended. When it is
-    // high, an entry was free, so at most VERSIONS - open handles walks can still be pending.
+    // some handle other than the root is closed and no entry can be taken. High with a handle
+    // closed, it shows that the running walk leaves an entry, so the walks ahead of it have ended.
     if (since_reset > 1 && versions > 0 && last_cmt_accept != cycle - 1 && !(advancing && advance_accepts[0] < cycle)) begin
-      if (model.open_handles() + walks.size() < versions + 1)
+      int open_handles = model.open_handles();
+      int held = entries_held_bound();
+      int running = 0;
+
+      if (open_handles == versions || held <= versions)
         cmt_ready_bound++;
       if (!cmt_ready) begin
         cmt_low_for_entries++;
-        if (model.open_handles() + walks.size() < versions + 1)
-          fail($sformatf("cmt_ready low with at most %0d of %0d entries in use (%0d handles open, %0d walks pending)",
-                         model.open_handles() + walks.size(), versions + 1, model.open_handles(), walks.size()));
-      end else begin
-        while (walks.size() > 0 && model.open_handles() + walks.size() > versions) begin
+        if (open_handles == versions)
+          fail($sformatf("cmt_ready low with every handle open (%0d walks pending)", walks.size()));
+        else if (held <= versions)
+          fail($sformatf("cmt_ready low with at most %0d of %0d entries held (%0d handles open, %0d walks pending)",
+                         held, versions + 1, open_handles, walks.size()));
+      end else if (open_handles < versions) begin
+        while (running < walks.size() && open_handles + walk_entries(running) > versions)
+          running++;
+        for (int i = 0; i < running; i++) begin
           walks_retired_by_ready++;
           retire_walk(cycle - 1);
         end
+        if (running > 0 || held > versions)
+          head_start = cycle;
       end
     end
 

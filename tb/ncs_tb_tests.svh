@@ -653,9 +653,10 @@
 
   // A fold walks the smaller of its two rows (the specification, section Commit). With every
   // entry in use, two commits of the deepest handle, each followed by its reopen: the reopen
-  // after the first commit takes the spare entry, so the second commit waits at the command port
+  // after the first commit takes the spare entry, and the second commit leaves the deepest handle
+  // closed with both spare entries in folds. The second reopen then waits at the command port
   // for the end of the first fold, and its wait shows the length of that walk. A 200-unit winner
-  // into a 2-unit parent and a 2-unit winner into a 202-unit parent must each let the commit
+  // into a 2-unit parent and a 2-unit winner into a 202-unit parent must each let the reopen
   // through within the limit, far below the 200 steps of the larger row.
   task automatic fold_wait_case(int deep, int upper, string what, int limit);
     int waited;
@@ -666,10 +667,13 @@
     push_command(OP_COMMIT, deep);
     push_command(OP_OPEN, deep, upper);
     settle();
-    waited = cmt_waits[2];
-    $display("nested: a commit behind the fold of %s waited %0d cycles", what, waited);
+    waited = cmt_waits[3];
+    $display("nested: a reopen behind the fold of %s waited %0d cycles", what, waited);
+    if (cmt_waits[2] != 0)
+      fail($sformatf("a second commit of the deepest handle waited %0d cycles with every handle open",
+                     cmt_waits[2]));
     if (waited > limit)
-      fail($sformatf("a commit behind the fold of %s waited %0d cycles, more than %0d", what, waited, limit));
+      fail($sformatf("a reopen behind the fold of %s waited %0d cycles, more than %0d", what, waited, limit));
   endtask
 
   // Forwarding from two queued writes of one unit through one handle, with none, one or two
@@ -952,10 +956,10 @@
   // lowest first. A commit of a two-unit child into the empty root walks the root's row the
   // other way round, so the root moves to the child's entry. Placeholders then take every entry
   // but the spare, handle 1 last. Handle 1 is aborted and reopened, either at once with 256 units
-  // to reclaim, so that it can only take the spare, or after its reclaim, so that it takes its
-  // own entry back. The other placeholders are then moved under it one by one, handle 2 last,
+  // to reclaim, so that it takes its old entry while the reclaim runs, or after its reclaim, when
+  // the entry is free again. The other placeholders are then moved under it one by one, handle 2 last,
   // each after its own reclaim, and every handle writes the same unit.
-  task automatic chain_with_moved_entries(bit spare_on_top);
+  task automatic chain_with_moved_entries(bit beside_reclaim);
     int u = shared_units[0];
     int bottom = 1;
     fresh_ctu();
@@ -969,15 +973,15 @@
       push_command(OP_OPEN, h, 0);
     push_command(OP_OPEN, 1, 0);
     settle();
-    if (spare_on_top)
+    if (beside_reclaim)
       for (int v = 0; v < 256; v++)
         void'(push_write(v, 1));
     settle();
     command(OP_ABORT, 1);
-    if (spare_on_top)
+    if (beside_reclaim)
       command(OP_OPEN, 1, 0);
     quiesce(400);
-    if (!spare_on_top)
+    if (!beside_reclaim)
       command(OP_OPEN, 1, 0);
     for (int i = 0; i < versions - 2; i++) begin
       int h = i == versions - 3 ? 2 : 3 + i;
@@ -1085,8 +1089,8 @@
   endtask
 
   // Every handle open under the root, so that one entry is spare. Handle 1 holds many units, so
-  // that its reclaim is long. After the abort of handle 1, its reopen takes the spare entry, and
-  // the abort of handle 2 must wait at the command port for the end of that reclaim.
+  // that its reclaim is long. After the abort of handle 1, its reopen takes the old entry while the
+  // reclaim runs, and the entry of handle 2, aborted next, stays held until that reclaim ends.
   task automatic open_all_under_root(int units_first);
     fresh_ctu();
     for (int h = 1; h < versions; h++)
@@ -1114,8 +1118,9 @@
   endtask
 
   // A write through a reopened handle d cycles after its open, with every entry in use. The
-  // abort of handle 2 waits at the command port for the end of handle 1's reclaim, and the reopen
-  // of handle 2 takes the entry that it frees. Writes through handle 3, one every other cycle, go
+  // reopen of handle 1 takes its old entry, and the abort of handle 2 no longer waits, since every
+  // handle is open. Handle 2's own entry stays held behind handle 1's reclaim, so the reopen of
+  // handle 2 takes the spare entry, the last one. Writes through handle 3, one every other cycle, go
   // first, so that the write through handle 2 comes d cycles after the open, and each of them
   // and the write through handle 2 must be accepted when offered. With d = 0 the write and the
   // open are accepted together and the write is dropped. Queries stream through handle 3 in the
@@ -1126,6 +1131,7 @@
     int u;
     int leading;
     int waited;
+    bit reused;
     foreach (offsets[k]) begin
       int d = offsets[k];
       open_all_under_root(200);
@@ -1135,6 +1141,7 @@
       push_command(OP_ABORT, 2);
       settle();
       waited = cmt_waits[2];
+      reused = cmt_accepts[1] - cmt_accepts[0] == 2;
 
       u = unit_in_rows(1);
       leading = d / 2;
@@ -1151,8 +1158,9 @@
 
       $display("nested: write through a reopened handle %0d cycles after its open, the abort before the open waited %0d cycles",
                d, waited);
-      if (waited == 0)
-        fail($sformatf("write %0d cycles after a reopen: the abort of handle 2 found a free entry", d));
+      if (waited != 0 || !reused)
+        fail($sformatf("write %0d cycles after a reopen: the abort of handle 2 waited %0d cycles, or the reopen of handle 1 waited for its old entry",
+                       d, waited));
       if (cmt_accepts.size() != 1 || wr_accepts.size() != leading + 5)
         fail($sformatf("write %0d cycles after a reopen: %0d commands and %0d writes accepted, expected 1 and %0d",
                        d, cmt_accepts.size(), wr_accepts.size(), leading + 5));
@@ -1174,10 +1182,11 @@
 
   // Query rate with every entry in use: the CTU of the query stream must end within the cycle
   // budget. Every handle holds about 860 / 12 units. After the 2,000th, 5,000th and 8,000th
-  // queries two handles are aborted and reopened. The first reopen takes the spare entry, so the
-  // second abort waits at the command port for the first one's reclaim, and the advance comes
-  // with the 13,000th query. The CTU runs from its first query to the first query after the
-  // advance. With new_writes set, each reopened handle is written soon after its open.
+  // queries two handles are aborted and reopened. The first reopen takes its old entry beside the
+  // reclaim and the second the spare one. Every handle stays open, so neither abort waits at the
+  // command port, and each open is accepted two cycles after its abort. The advance comes with the
+  // 13,000th query. The CTU runs from its first query to the first query after the advance. With
+  // new_writes set, each reopened handle is written soon after its open.
   task automatic case_reopen_query_rate(bit new_writes);
     int marks[3] = '{2000, 5000, 8000};
     int offsets[3] = '{2, 9, 24};
@@ -1231,8 +1240,10 @@
         tick();
       $display("nested: %s, the abort of handle %0d after the %0dth query waited %0d cycles at the command port",
                label, 2 + 2 * k, marks[k], cmt_waits[4 * k + 2]);
-      if (cmt_waits[4 * k + 2] == 0)
-        fail($sformatf("%s: the abort of handle %0d found a free entry", label, 2 + 2 * k));
+      if (cmt_waits[4 * k + 2] != 0 || cmt_accepts[4 * k + 1] - cmt_accepts[4 * k] != 2
+          || cmt_accepts[4 * k + 3] - cmt_accepts[4 * k + 2] != 2)
+        fail($sformatf("%s: the abort of handle %0d waited %0d cycles, or an open was not accepted two cycles after its abort",
+                       label, 2 + 2 * k, cmt_waits[4 * k + 2]));
     end
     while (qry_accepts.size() <= stream_target)
       tick();
@@ -1266,8 +1277,9 @@
     status_idle_check();
   endtask
 
-  // Write rate beside a reopen. With every entry in use after the reopen of handle 2, writes
-  // through other handles come one every other cycle, and each must be accepted at the first
+  // Write rate beside a reopen. With every entry in use after the reopen of handle 2 (handle 2's
+  // old entry waits behind handle 1's reclaim), writes through other handles come one every other
+  // cycle, and each must be accepted at the first
   // cycle that allows it: with no write through handle 2, with one through it among them, and
   // with one through it behind a write to an outside position, which is dropped. The units lie in
   // rows 13 and 15, which no walk of the case reads.
@@ -1326,15 +1338,16 @@
     end
   endtask
 
-  // Writes through a reopened handle at exact cycles. Every handle is open under the root and
-  // handle 1 holds 48 units of pointer-map bank 0, handle 2 another 16. After the aborts of
-  // handles 1 and 2 and the reopen of handle 1 on the spare entry, the abort of handle 2 waits for
-  // the end of handle 1's reclaim, and the reopen of handle 2 takes the entry that this frees.
-  // Every entry is then in use until handle 2's own reclaim ends, and cmt_ready rises in the
-  // cycle after. Handle 2 is reopened under handle 3, so that it can be committed. The trials'
-  // own traffic stays in pointer-map bank 3, where it never delays the reclaim, so cmt_ready
-  // rises at the same offset from the open in every trial. A first trial with no write finds
-  // that offset.
+  // Writes through a reopened handle at exact cycles. Every handle is open under the root, but
+  // handle 5 under handle 4, and handle 2 holds all 64 units of pointer-map bank 0. Handle 2 is
+  // aborted and reopened under handle 3 at once, so that the reopen takes the old entry while its
+  // reclaim runs. Handle 5 is then committed, reopened and committed again, which leaves handle 5
+  // closed and both spare entries in folds, so cmt_ready stays low until the first fold of handle
+  // 5 ends. That fold is empty and runs behind the reclaim, so cmt_ready rises at the reclaim's end
+  // and a fixed offset more. Handle 2 is reopened under handle 3, so that it can be committed. The
+  // trials' own traffic stays in pointer-map bank 3, where it never delays the reclaim, so
+  // cmt_ready rises at the same offset from the open in every trial. A first trial with no write
+  // finds that offset.
   int reclaim_end = -1;
 
   unit_data_t reopen_values[$];
@@ -1343,28 +1356,23 @@
   task automatic reopen_setup(int first, int second);
     fresh_ctu();
     for (int h = 1; h < versions; h++)
-      push_command(OP_OPEN, h, 0);
+      push_command(OP_OPEN, h, h == 5 ? 4 : 0);
     settle();
     reopen_root_values[0] = push_write(first, 0);
     reopen_root_values[1] = push_write(second, 0);
-    for (int address = 0; address < 48; address++)
-      void'(push_write(bank_unit(0, address), 1));
-    for (int address = 48; address < 64; address++)
+    for (int address = 0; address < 64; address++)
       void'(push_write(bank_unit(0, address), 2));
     settle();
     tick(20);
-    push_command(OP_ABORT, 1);
-    push_command(OP_OPEN, 1, 0);
-    push_command(OP_ABORT, 2);
-    settle();
     clear_accepts();
   endtask
 
-  // One trial: the reopen of handle 2, writes through it at the given offsets from the open's
-  // acceptance, then optionally its commit, and a query in every cycle from the next one on. The
-  // queries read the first unit through handle 2 and both units through its parent, or only the
-  // parent where handle 2 is committed. Returns the offsets of the accepted writes and of the rise
-  // of cmt_ready, and wr_ready by offset. The written data stays in reopen_values.
+  // One trial: the abort and reopen of handle 2, writes through it at the given offsets from the
+  // open's acceptance, the commands on handle 5, then optionally the commit of handle 2, and a
+  // query in every cycle from the cycle after the open on. The queries read the first unit
+  // through handle 2 and both units through its parent, or only the parent where handle 2 is
+  // committed. Returns the offsets of the accepted writes and of the rise of cmt_ready after the
+  // second commit of handle 5, and wr_ready by offset. The written data stays in reopen_values.
   task automatic reopen_trial(int units[$], int offsets[$], bit commit, output int accepted[$],
                               output int rise, output bit ready[int]);
     longint opened;
@@ -1372,41 +1380,51 @@
     int second = bank_unit(3, 11);
 
     reopen_setup(first, second);
+    push_command(OP_ABORT, 2);
     push_command(OP_OPEN, 2, 3);
     reopen_values.delete();
     foreach (units[i])
-      reopen_values.push_back(push_write(units[i], 2, i == 0 ? offsets[0] : offsets[i] - offsets[i - 1] - 1));
+      reopen_values.push_back(push_write(units[i], 2, i == 0 ? offsets[0] + 2 : offsets[i] - offsets[i - 1] - 1));
+    push_command(OP_COMMIT, 5);
+    push_command(OP_OPEN, 5, 4);
+    push_command(OP_COMMIT, 5);
     if (commit)
       push_command(OP_COMMIT, 2);
     for (int i = 0; i < 400; i++) begin
       int ver = commit || i % 3 != 0 ? 3 : 2;
-      push_query(ver == 2 || i % 3 == 1 ? first : second, ver, i == 0 ? 1 : 0);
+      push_query(ver == 2 || i % 3 == 1 ? first : second, ver, i == 0 ? 3 : 0);
     end
 
-    while (cmt_accepts.size() == 0)
+    while (cmt_accepts.size() < 2)
       tick();
-    opened = cmt_accepts[0];
+    opened = cmt_accepts[1];
+    if (opened - cmt_accepts[0] != 2)
+      fail($sformatf("reopen trials: the reopen of handle 2 was accepted %0d cycles after its abort, expected 2",
+                     opened - cmt_accepts[0]));
     rise = -1;
     while (rise < 0 || cycle < opened + rise + 12) begin
       ready[int'(cycle - opened)] = wr_ready;
-      if (rise < 0 && cmt_ready && cycle > opened + 1)
+      if (rise < 0 && cmt_accepts.size() >= 5 && cmt_ready && cycle > cmt_accepts[4] + 1)
         rise = int'(cycle - opened);
       tick();
       if (cycle - opened > 2000) begin
-        fail("reopen trials: cmt_ready did not rise after the reopen");
+        fail("reopen trials: cmt_ready did not rise after the second commit of handle 5");
         finish_run();
       end
     end
+    if (cmt_accepts[4] - opened != 6)
+      fail($sformatf("reopen trials: the commands on handle 5 waited, the last accepted %0d cycles after the reopen",
+                     cmt_accepts[4] - opened));
     accepted.delete();
     foreach (wr_accepts[i])
       accepted.push_back(int'(wr_accepts[i] - opened));
     settle();
   endtask
 
-  // Checks a trial against the offset at which handle 2's reclaim ends (reclaim_end): every write
-  // through the reopened handle is accepted when offered, wr_ready is high in every cycle that
-  // does not follow an accepted write, and cmt_ready rises when the reclaim ends, one cycle later
-  // at most where a write in the pipeline's first stage holds the walk's end.
+  // Checks a trial against the offset of the rise in a trial with no write (reclaim_end): every
+  // write through the reopened handle is accepted when offered, wr_ready is high in every cycle
+  // that does not follow an accepted write, and cmt_ready rises at that offset, one cycle later at
+  // most where a write in the pipeline's first stage holds a walk's end.
   function automatic void reopen_trial_check(string label, int offsets[$], int accepted[$], int rise,
                                              bit ready[int]);
     int low_offsets[$];
@@ -1424,7 +1442,7 @@
     if (low_offsets.size() > 0)
       fail($sformatf("%s: wr_ready low after the reopen with no write accepted in the cycle before, at offsets%s",
                      label, offsets_text(low_offsets)));
-    $display("nested: %s, writes accepted at offsets%s, cmt_ready rose at %0d, the reclaim alone at %0d",
+    $display("nested: %s, writes accepted at offsets%s, cmt_ready rose at %0d, with no write at %0d",
              label, offsets_text(accepted), rise, reclaim_end);
     if (rise < reclaim_end || rise > reclaim_end + 1)
       fail($sformatf("%s: cmt_ready rose %0d cycles after the reopen, expected %0d or %0d", label, rise,
@@ -1459,21 +1477,21 @@
   // Writes through the reopened handle, each followed by queries through it and its parent: the
   // first write offered 0, 1 and 2 cycles after the open (at 0 the handle is still closed and the
   // write is dropped), then two writes of one unit, and then the second of them offered from two
-  // cycles before the end of handle 2's reclaim to one cycle after it, where the walk's end meets
+  // cycles before the rise of cmt_ready to one cycle after it, where the end of the walks meets
   // the write. The later write wins in every case, and later queries through the handle return it.
   task automatic case_reopen_write_order();
     int unit = bank_unit(3, 10);
     int accepted[$];
     int rise;
     bit ready[int];
-    offset_sweep sweep = new("second write of one unit, offset from the end of the reclaim");
+    offset_sweep sweep = new("second write of one unit, offset from the rise of cmt_ready");
 
     reopen_trial('{}, '{}, 0, accepted, rise, ready);
     reclaim_end = rise;
-    $display("nested: reopen trials, cmt_ready rises %0d cycles after the reopen of handle 2, when its reclaim ends",
+    $display("nested: reopen trials, cmt_ready rises %0d cycles after the reopen of handle 2, behind its reclaim",
              reclaim_end);
-    if (reclaim_end < 8)
-      fail($sformatf("reopen trials: cmt_ready rose %0d cycles after the reopen of handle 2, too soon for the trials",
+    if (reclaim_end < 60)
+      fail($sformatf("reopen trials: cmt_ready rose %0d cycles after the reopen of handle 2, before a reclaim of 64 units could end",
                      reclaim_end));
 
     for (int offset = 0; offset <= 2; offset++) begin
@@ -1496,9 +1514,9 @@
 
     for (int s = -2; s <= 1; s++) begin
       reopen_trial('{unit, unit}, '{3, reclaim_end + s}, 0, accepted, rise, ready);
-      reopen_trial_check($sformatf("second write offered %0d cycles from the end of the reclaim", s),
+      reopen_trial_check($sformatf("second write offered %0d cycles from the rise of cmt_ready", s),
                          '{3, reclaim_end + s}, accepted, rise, ready);
-      reopen_model_check($sformatf("second write offered %0d cycles from the end of the reclaim", s), unit, 2,
+      reopen_model_check($sformatf("second write offered %0d cycles from the rise of cmt_ready", s), unit, 2,
                          reopen_values[1]);
       if (accepted.size() == 2)
         sweep.note(accepted[1] - reclaim_end);
@@ -1507,9 +1525,9 @@
     status_idle_check();
   endtask
 
-  // The commit of the reopened handle, offered behind two writes through it of different units,
-  // waits at the command port for the end of the reclaim and is accepted when cmt_ready rises. The
-  // parent then sees both units. Had the commit overtaken a write, the write would find its
+  // The commit of the reopened handle, offered behind two writes through it of different units
+  // and the commands on handle 5, waits at the command port for the end of the first fold of
+  // handle 5 and is accepted when cmt_ready rises. The parent then sees both units. Had the commit overtaken a write, the write would find its
   // handle closed and set the error bit.
   task automatic case_commit_after_reopen_writes();
     int accepted[$];
@@ -1517,7 +1535,7 @@
     bit ready[int];
     reopen_trial('{bank_unit(3, 10), bank_unit(3, 11)}, '{3, 7}, 1, accepted, rise, ready);
     reopen_trial_check("commit behind two writes", '{3, 7}, accepted, rise, ready);
-    if (cmt_accepts.size() != 2 || cmt_accepts[1] - cmt_accepts[0] != rise)
+    if (cmt_accepts.size() != 6 || cmt_accepts[5] - cmt_accepts[1] != rise)
       fail("reopen trials: the commit was not accepted in the cycle in which cmt_ready rose");
     reopen_model_check("commit behind two writes", bank_unit(3, 10), 3, reopen_values[0]);
     reopen_model_check("commit behind two writes", bank_unit(3, 11), 3, reopen_values[1]);
@@ -1527,11 +1545,11 @@
 
   // Write and query rates across reopens with every entry in use (the interface specification,
   // Commit port). Every handle holds 852 / VERSIONS units (7i + 13h) mod 256, so that every entry
-  // but the spare is taken and a reclaim is long. Each reopen must wait at the command port,
-  // while writes through the root and through the reopened handle go in one every other cycle.
+  // but the spare is taken and a reclaim is long. The first reopen of each pair takes its old
+  // entry and the second the spare, and no command waits, since every handle stays open. Writes
+  // through the root and through the reopened handle must go in one every other cycle meanwhile.
   // In the second part queries of unit 1 through the root take pointer-map bank 1 in every
-  // cycle, so that the reclaim of handle 8 waits for them, and the root's writes use the other
-  // three banks. The queries start three cycles after the write of unit 33, which is in bank 1
+  // cycle, so that the reclaims wait for them, and the root's writes use the other three banks. The queries start three cycles after the write of unit 33, which is in bank 1
   // too: started with it, they would hold it at the head of the write queue, by the rule that
   // queries come first, and the root's writes would queue behind it.
   function automatic int spread_unit(int ver, int i);
@@ -1562,9 +1580,9 @@
              cmt_waits[3]);
     if (cmt_accepts[1] - cmt_accepts[0] != 2 || cmt_accepts[3] - cmt_accepts[2] != 2)
       fail($sformatf("%s: an open was not accepted in the second cycle after its abort, with an entry free", label));
-    if (cmt_waits[2] < 10)
-      fail($sformatf("%s: the abort of handle %0d waited %0d cycles, though the reopen of handle %0d took the last free entry",
-                     label, handles[2], cmt_waits[2], handles[1]));
+    if (cmt_accepts[2] - cmt_accepts[1] != 2)
+      fail($sformatf("%s: the abort of handle %0d waited %0d cycles with every handle open", label, handles[2],
+                     cmt_waits[2]));
   endfunction
 
   task automatic case_reopen_write_rate();
@@ -2723,11 +2741,13 @@
     endcase
   endfunction
 
-  task automatic budget_setup(bit nested);
+  // Handles 1 to VERSIONS - 1 open under the root, or each under the one before (nested), or
+  // under the root but for the last, which opens under the one before (last_nested)
+  task automatic budget_setup(bit nested, bit last_nested = 0);
     int units = 852 / versions;
     clear_accepts();
     for (int h = 1; h < versions; h++)
-      push_command(OP_OPEN, h, nested ? h - 1 : 0);
+      push_command(OP_OPEN, h, nested || (last_nested && h == versions - 1) ? h - 1 : 0);
     settle();
     for (int h = 0; h < versions; h++)
       for (int i = 0; i < units; i++)
@@ -2815,6 +2835,208 @@
     budget_stream(mark);
   endtask
 
+  // Entry reuse (the interface specification, Commit port, and Write port, Capacity). Every
+  // handle is open under the root but the last, which is under the one before, and handle 3 holds
+  // 66 units spread over the four pointer-map banks. Handle 3 is aborted and opened again at once,
+  // so that the open takes its old entry while the reclaim runs. Writes through it then hit units
+  // of the aborted version, which take over the old slots where the reclaim has not reached them,
+  // and units that the aborted version did not hold, beside queries through handle 3 and the root.
+  // Every response is checked against the model, and once the block is idle STATUS must show the
+  // model's count of free slots, so a slot that the reclaim and a takeover both free, or neither,
+  // shows there. With refold set, the last handle is committed, reopened and committed again
+  // behind the reopen, so that cmt_ready rises only after the reclaim and an empty fold have
+  // ended, which places the writes against the reclaim's progress.
+  int reclaim_holder = 3;
+  int reclaim_held[$];
+  int reclaim_other[$];
+
+  task automatic reclaim_setup();
+    int last = versions - 1;
+    fresh_ctu();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, h == last ? last - 1 : 0);
+    settle();
+    reclaim_held.delete();
+    reclaim_other.delete();
+    for (int i = 0; i < 66; i++)
+      reclaim_held.push_back((7 * i + 39) % 256);
+    for (int u = 0; u < 256; u++)
+      if (!(u inside {reclaim_held}))
+        reclaim_other.push_back(u);
+    foreach (reclaim_held[i])
+      void'(push_write(reclaim_held[i], reclaim_holder));
+    for (int i = 0; i < 24; i++)
+      void'(push_write(i % 2 == 0 ? reclaim_held[3 * i] : reclaim_other[5 * i], 0));
+    settle();
+    tick(20);
+    clear_accepts();
+  endtask
+
+  // One trial. Writes go through handle 3 at the given offsets from the reopen, and a second
+  // abort follows at offset abort_offset unless it is negative. Returns the offsets of the
+  // accepted writes and, with refold set, of the rise of cmt_ready after the refold.
+  task automatic reclaim_trial(int units[$], int offsets[$], bit refold, int abort_offset,
+                               output int accepted[$], output int rise);
+    int last = versions - 1;
+    int span = offsets.size() > 0 ? offsets[$] : 60;
+    longint opened;
+
+    reclaim_setup();
+    push_command(OP_ABORT, reclaim_holder);
+    push_command(OP_OPEN, reclaim_holder, 0);
+    foreach (units[i])
+      void'(push_write(units[i], reclaim_holder, i == 0 ? offsets[0] + 2 : offsets[i] - offsets[i - 1] - 1));
+    if (refold) begin
+      push_command(OP_COMMIT, last);
+      push_command(OP_OPEN, last, last - 1);
+      push_command(OP_COMMIT, last);
+    end
+    if (abort_offset >= 0) begin
+      push_command(OP_ABORT, reclaim_holder, 0, abort_offset - 1);
+      span = abort_offset - 1;
+    end
+
+    // queries through handle 3 while it is open, then through the root
+    for (int i = 0; i < span + 150; i++) begin
+      int ver = i < span && i % 2 == 0 ? reclaim_holder : 0;
+      int unit = i % 3 == 0 && units.size() > 0 ? units[(i / 3) % units.size()]
+               : i % 3 == 1 ? reclaim_held[(5 * i) % reclaim_held.size()]
+               : reclaim_other[(3 * i) % reclaim_other.size()];
+      push_query(unit, ver, i == 0 ? 3 : 0);
+    end
+
+    while (cmt_accepts.size() < 2)
+      tick();
+    opened = cmt_accepts[1];
+    if (opened - cmt_accepts[0] != 2)
+      fail($sformatf("reopen_reclaim: the reopen of handle %0d was accepted %0d cycles after its abort, expected 2",
+                     reclaim_holder, opened - cmt_accepts[0]));
+    rise = -1;
+    while (refold && rise < 0) begin
+      if (cmt_accepts.size() >= 5 && cmt_ready && cycle > cmt_accepts[4] + 1)
+        rise = int'(cycle - opened);
+      tick();
+      if (cycle - opened > 4000) begin
+        fail("reopen_reclaim: cmt_ready did not rise after the refold");
+        finish_run();
+      end
+    end
+    settle();
+    if (refold && cmt_accepts[4] - opened != 6)
+      fail($sformatf("reopen_reclaim: the refold commands waited, the last accepted %0d cycles after the reopen",
+                     cmt_accepts[4] - opened));
+    accepted.delete();
+    foreach (wr_accepts[i])
+      accepted.push_back(int'(wr_accepts[i] - opened));
+  endtask
+
+  // Idle checks after a trial: the views through the handle and the root, the free-slot count with
+  // the handle open, and again after its abort, which must free the taken-over slots exactly once
+  task automatic reclaim_settled(string label);
+    if (model.open[reclaim_holder])
+      query_all(reclaim_holder, 0);
+    query_all(0, 0);
+    settle();
+    $display("reopen_reclaim: %s, %0d slots free by the model", label, model.free_slots());
+    status_idle_check();
+    if (model.open[reclaim_holder]) begin
+      command(OP_ABORT, reclaim_holder);
+      status_idle_check();
+    end
+  endtask
+
+  task automatic test_reopen_reclaim();
+    int accepted[$];
+    int rise;
+    int calm;
+    int early;
+    int middle;
+    int units[$];
+    int offsets[$];
+
+    // the reclaim alone, behind the refold
+    reclaim_trial('{}, '{}, 1, -1, accepted, rise);
+    calm = rise;
+    middle = calm / 2;
+    $display("reopen_reclaim: cmt_ready rises %0d cycles after the reopen with no write", calm);
+    if (calm < 40)
+      fail($sformatf("reopen_reclaim: cmt_ready rose %0d cycles after the reopen, too soon for a reclaim of 66 units",
+                     calm));
+    reclaim_settled("reclaim alone");
+
+    // held units at once and in the middle, among units that the version lacked
+    units = '{reclaim_held[65], reclaim_held[0], reclaim_other[0], reclaim_held[33],
+              reclaim_held[10], reclaim_other[40], reclaim_held[50], reclaim_held[64]};
+    offsets = '{1, 3, 5, 7, middle - 4, middle - 2, middle, middle + 2};
+    reclaim_trial(units, offsets, 1, -1, accepted, rise);
+    early = rise;
+    $display("reopen_reclaim: writes offered at offsets%s, accepted at%s, cmt_ready rose at %0d",
+             offsets_text(offsets), offsets_text(accepted), rise);
+    if (accepted.size() != units.size())
+      fail($sformatf("reopen_reclaim: %0d of %0d writes accepted", accepted.size(), units.size()));
+    reclaim_settled("writes at once and in the middle");
+
+    // The same with one more held unit and a rewrite of a taken-over one near the end. Each
+    // takeover shortens the reclaim by a step, so the sweep starts well before the rise of the
+    // trial above and runs past it.
+    for (int k = 0; k < 12; k++) begin
+      int late = early - 24 + 2 * k;
+      int extra[$] = '{reclaim_held[(5 * k + 11) % 66], reclaim_held[65]};
+      int extra_offsets[$] = '{late, late + 2};
+      reclaim_trial({units, extra}, {offsets, extra_offsets}, 1, -1, accepted, rise);
+      $display("reopen_reclaim: held unit %0d written %0d cycles before the rise of cmt_ready at %0d",
+               extra[0], rise - (accepted.size() > 9 ? accepted[8] : -1), rise);
+      if (accepted.size() != units.size() + 2)
+        fail($sformatf("reopen_reclaim: %0d of %0d writes accepted", accepted.size(), units.size() + 2));
+      reclaim_settled($sformatf("write %0d cycles from the first rise", late - early));
+    end
+
+    // every held unit, one every other cycle from the cycle after the open
+    units.delete();
+    offsets.delete();
+    foreach (reclaim_held[i]) begin
+      units.push_back(reclaim_held[(37 * i) % reclaim_held.size()]);
+      offsets.push_back(1 + 2 * i);
+    end
+    reclaim_trial(units, offsets, 0, -1, accepted, rise);
+    $display("reopen_reclaim: every held unit written again from the open, last at offset %0d",
+             accepted.size() > 0 ? accepted[$] : -1);
+    reclaim_settled("every held unit written again");
+
+    // a second abort while the first reclaim can still run, early and in the middle
+    for (int k = 0; k < 2; k++) begin
+      int second = k == 0 ? 12 : middle;
+      units = '{reclaim_held[65], reclaim_other[7], reclaim_held[20], reclaim_held[40]};
+      offsets = '{1, 3, 5, 7};
+      reclaim_trial(units, offsets, 0, second, accepted, rise);
+      $display("reopen_reclaim: second abort at offset %0d, %0d commands accepted", cmt_accepts[2] - cmt_accepts[1],
+               cmt_accepts.size());
+      if (cmt_accepts.size() != 3 || model.open[reclaim_holder])
+        fail("reopen_reclaim: the second abort was not accepted");
+      reclaim_settled($sformatf("second abort at offset %0d", second));
+      command(OP_OPEN, reclaim_holder, 0);
+      for (int i = 0; i < 8; i++)
+        void'(push_write(reclaim_held[8 * i], reclaim_holder));
+      settle();
+      reclaim_settled("open after the second abort");
+    end
+  endtask
+
+  // As reopen_ctu with the last handle under the one before it. The last handle is committed,
+  // opened again and committed again, which leaves it closed with both spare entries in folds, so
+  // the advance waits at the command port for the end of the first fold, a walk of 71 units.
+  task automatic test_refold_ctu();
+    int mark = 12990;
+    int last = versions - 1;
+    void'($value$plusargs("reopen_after=%d", mark));
+    budget_setup(0, 1);
+    budget_commands.delete();
+    budget_commands.push_back('{0, OP_COMMIT, last, 0});
+    budget_commands.push_back('{0, OP_OPEN, last, last - 1});
+    budget_commands.push_back('{0, OP_COMMIT, last, 0});
+    budget_stream(mark);
+  endtask
+
   // Longest advance. Handles 1 to 3 are open under the root, the root holds the bottom row and
   // the right column with each unit in a chosen pool bank, and writes to one unit through handles
   // 0 to 3 come just before the advance, while queries keep that unit's pointer-map bank busy up to
@@ -2822,6 +3044,12 @@
   // over the banks, starting at bank 0 after an advance, so root writes of other units before a
   // unit choose its bank. A trial measures the advance from its acceptance to the acceptance of a
   // query offered from the next cycle, and the advance must take at most 72 cycles.
+  //
+  // A trial with held write-backs opens handle 4 as well. Two new units of the bank, another unit
+  // and then the write unit itself through handle 4, get their pointer-map reads in a two-cycle gap
+  // of the queries, which then keep their write-backs waiting until the advance. The unit's word
+  // stays locked until the second write-back has been written, so the four writes start a cycle
+  // later than without any wait.
   typedef struct {
     logic [61:0] banks;
     logic [30:0] unwritten;
@@ -2830,6 +3058,7 @@
     int          write_bank;
     bit          query_written;
     int          query_bank;
+    bit          held;
   } advance_input_t;
 
   typedef struct {
@@ -2866,8 +3095,9 @@
       query = $sformatf("in pool bank %0d", trial.query_bank);
     else
       query = "not written";
-    return $sformatf("edge banks %s, writes to unit %0d with new slots from pool bank %0d, the last %0d cycles before the advance, query unit %s",
-                     text, trial.unit, trial.write_bank, trial.lead, query);
+    return $sformatf("edge banks %s, writes to unit %0d with new slots from pool bank %0d, the last %0d cycles before the advance, query unit %s%s",
+                     text, trial.unit, trial.write_bank, trial.lead, query,
+                     trial.held ? ", two write-backs held" : "");
   endfunction
 
   function automatic int map_bank(int unit);
@@ -2877,6 +3107,10 @@
   task automatic advance_trial(advance_input_t trial, output advance_result_t result);
     int bank = map_bank(trial.unit);
     int query_unit = bank_unit(bank, 20) == trial.unit ? bank_unit(bank, 21) : bank_unit(bank, 20);
+    int gap_unit = bank_unit((bank + 1) % 4, 50);
+    int held_unit = bank_unit(bank, 48) == trial.unit ? bank_unit(bank, 49) : bank_unit(bank, 48);
+    int writes = trial.held ? 6 : 4;
+    int gap = 32 - trial.lead;
     int taken = 0;
     int filler = 0;
     int wanted[$];
@@ -2885,7 +3119,7 @@
     fresh_ctu();
     while (model.bottom_stream.size() != 0)
       tick();
-    for (int h = 1; h <= 3; h++)
+    for (int h = 1; h <= (trial.held ? 4 : 3); h++)
       push_command(OP_OPEN, h, 0);
     settle();
 
@@ -2920,31 +3154,35 @@
     // 40 queries, the advance with the last, the writes before it and a query behind it
     clear_accepts();
     for (int i = 0; i < 40; i++)
-      push_query(query_unit, 0);
+      push_query(trial.held && (i == gap || i == gap + 1) ? gap_unit : query_unit, 0);
     push_query($urandom_range(255), 0);
     push_command(OP_ADVANCE, 0, 0, 39);
+    if (trial.held) begin
+      void'(push_write(held_unit, 0, gap - 3));
+      void'(push_write(trial.unit, 4));
+    end
     for (int h = 0; h < 4; h++)
-      void'(push_write(trial.unit, h, h == 0 ? 33 - trial.lead : 0));
+      void'(push_write(trial.unit, h, h == 0 && !trial.held ? 33 - trial.lead : 0));
     settle();
 
     result.length = -1;
-    if (qry_accepts.size() != 41 || cmt_accepts.size() != 1 || wr_accepts.size() != 4) begin
-      fail($sformatf("advance trial: %0d queries, %0d commands and %0d writes accepted, expected 41, 1 and 4",
-                     qry_accepts.size(), cmt_accepts.size(), wr_accepts.size()));
+    if (qry_accepts.size() != 41 || cmt_accepts.size() != 1 || wr_accepts.size() != writes) begin
+      fail($sformatf("advance trial: %0d queries, %0d commands and %0d writes accepted, expected 41, 1 and %0d",
+                     qry_accepts.size(), cmt_accepts.size(), wr_accepts.size(), writes));
       return;
     end
     result.advance = cmt_accepts[0];
     result.first_query = qry_accepts[0];
     result.next_query = qry_accepts[40];
     result.write_first = wr_accepts[0];
-    result.write_last = wr_accepts[3];
+    result.write_last = wr_accepts[writes - 1];
     result.length = int'(qry_accepts[40] - cmt_accepts[0]);
     if (qry_accepts[39] != cmt_accepts[0] || qry_accepts[39] - qry_accepts[0] != 39)
       fail($sformatf("advance trial: queries in cycles %0d to %0d, advance in cycle %0d, expected a query in every cycle up to the advance",
                      qry_accepts[0], qry_accepts[39], cmt_accepts[0]));
-    if (wr_accepts[3] != cmt_accepts[0] - trial.lead || wr_accepts[3] - wr_accepts[0] != 6)
+    if (wr_accepts[writes - 1] != cmt_accepts[0] - trial.lead || wr_accepts[writes - 1] - wr_accepts[0] != 2 * writes - 2)
       fail($sformatf("advance trial: writes in cycles %0d to %0d, the last %0d cycles before the advance, expected %0d",
-                     wr_accepts[0], wr_accepts[3], cmt_accepts[0] - wr_accepts[3], trial.lead));
+                     wr_accepts[0], wr_accepts[writes - 1], cmt_accepts[0] - wr_accepts[writes - 1], trial.lead));
   endtask
 
   task automatic advance_record(advance_input_t trial, output int length);
@@ -2971,8 +3209,17 @@
     end
   endtask
 
+  // Held write-backs need the query unit unwritten. Its pool reads in every cycle would otherwise
+  // keep the held writes in the queue whenever their new slots share its pool bank, and the port
+  // would stop taking the writes before the advance.
+  function automatic void advance_keep_writes(ref advance_input_t trial);
+    if (trial.held)
+      trial.query_written = 0;
+  endfunction
+
   task automatic test_advance_longest();
     int units[5] = '{255, 17, 1, 16, 0};
+    string derived_banks = "----22221111122222-222221111122";
     int random_trials = 200;
     int climb_steps = 800;
     int length;
@@ -2984,7 +3231,23 @@
     void'($value$plusargs("advance_random=%d", random_trials));
     void'($value$plusargs("advance_climb=%d", climb_steps));
     advance_verbose = $test$plusargs("advance_verbose");
-    timeout_cycles = 200000 + 1000 * (320 + random_trials + climb_steps);
+    timeout_cycles = 200000 + 1000 * (321 + random_trials + climb_steps);
+
+    // Derived longest case. The write-backs held over the advance and the four writes to unit 0
+    // put the first internal query 21 cycles after the acceptance. The edge units' pool banks then
+    // stall the copies, because runs of reads from the bank of the oldest held copy use up the
+    // eight credits.
+    trial = '{default: 0};
+    for (int i = 0; i < 31; i++) begin
+      trial.unwritten[i] = derived_banks[i] == "-";
+      trial.banks[2 * i +: 2] = trial.unwritten[i] ? 2'd0 : 2'(derived_banks[i] - "0");
+    end
+    trial.unit = 0;
+    trial.held = 1;
+    advance_record(trial, length);
+    if (length < 0)
+      return;
+    $display("advance_longest: derived longest case %0d cycles, %s", length, advance_input_text(trial));
 
     // bank of the k-th read: (k + s), (s - k), s, (k / 2 + s) mod 4, for five units and the last
     // write 0 to 3 cycles before the advance
@@ -3004,6 +3267,7 @@
       trial.write_bank = 0;
       trial.query_written = 0;
       trial.query_bank = 0;
+      trial.held = 0;
       advance_record(trial, length);
       if (length < 0)
         return;
@@ -3020,6 +3284,8 @@
       trial.write_bank = $urandom_range(3);
       trial.query_written = 1'($urandom_range(1));
       trial.query_bank = $urandom_range(3);
+      trial.held = 1'($urandom_range(1));
+      advance_keep_writes(trial);
       advance_record(trial, length);
       if (length < 0)
         return;
@@ -3032,7 +3298,7 @@
     current_length = advance_best.length;
     for (int step = 0; step < climb_steps; step++) begin
       trial = current;
-      case ($urandom_range(7))
+      case ($urandom_range(8))
         0, 1, 2, 3: begin
           repeat ($urandom_range(3, 1)) begin
             int i = $urandom_range(30);
@@ -3044,11 +3310,13 @@
         4: trial.unit = $urandom_range(255);
         5: trial.lead = $urandom_range(3);
         6: trial.write_bank = $urandom_range(3);
+        7: trial.held = !trial.held;
         default: begin
           trial.query_written = 1'($urandom_range(1));
           trial.query_bank = $urandom_range(3);
         end
       endcase
+      advance_keep_writes(trial);
       advance_record(trial, length);
       if (length < 0)
         return;
@@ -3186,6 +3454,22 @@
 
   initial begin
     wait (started);
+    if (test_name == "reopen_reclaim") begin
+      test_reopen_reclaim();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refold_ctu") begin
+      test_refold_ctu();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "advance_longest") begin
       test_advance_longest();
       end_test();
@@ -3195,7 +3479,7 @@
   task automatic run_test();
     string tests[] = '{"workload", "ordering", "nested", "backpressure", "advance", "errors", "capacity",
                        "registers", "resets", "power_up", "random", "reopen_ctu", "reopen_ctu_nested",
-                       "advance_longest"};
+                       "reopen_reclaim", "refold_ctu", "advance_longest"};
     bit known = 0;
     foreach (tests[i])
       if (tests[i] == test_name)
