@@ -158,6 +158,23 @@ report-cts: $(RESULTS)/4_cts.odb
 report-grt: $(RESULTS)/5_1_grt.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=report_grt
 
+# Setup and hold of a stage at SS and FF in both modes, a session each with the grade of its role:
+# make report-corners REPORT_STAGE=5_1_grt_unrepaired (the global route before its hold repair)
+.PHONY: report-corners
+REPORT_STAGE ?= 5_1_grt
+CORNER_REPORTS := $(FLOW_DIR)/reports/corners/$(VARIANT)/$(REPORT_STAGE)
+report-corners: $(RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(CORNER_REPORTS)
+	for run in func,SS,slow func,FF,fast shift,SS,slow shift,FF,fast; do \
+	  IFS=, read -r mode corner role <<< "$$run"; \
+	  ODB=$< MODE=$$mode CORNER=$$corner ROLE=$$role OUT=$(CORNER_REPORTS)/$${mode}_$$corner.txt \
+	    FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -exit -threads 2 flow/report_corner.tcl \
+	    > $(CORNER_REPORTS)/$${mode}_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	head -n 20 $(CORNER_REPORTS)/*.txt; exit $$status
+
 # ---------------------------------------------------------------------------
 # Checks
 
