@@ -71,11 +71,7 @@
       "+test=resets +seed=4",
       "+test=power_up",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reopen_ctu",
-      "+test=reopen_ctu +reopen_after=12960",
-      "+test=reopen_ctu_nested",
-      "+test=reopen_reclaim"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

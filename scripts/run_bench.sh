@@ -8,8 +8,9 @@ cd "$root"
 
 build=build/tb
 
-# Runs of the bench, one per line, as in design.json; +period_ns is added to each as sign-off
-# does, and +start_state because this build holds tb/ncs_tb_start_state.sv
+# Runs of the bench, one per line, as in design.json for the first twelve, which are all that
+# sign-off's bench takes; +period_ns is added to each as sign-off does, and +start_state because
+# this build holds tb/ncs_tb_start_state.sv
 runs=(
   "+test=workload"
   "+test=ordering"
@@ -31,7 +32,7 @@ runs=(
 period_ns=1.25
 
 # Runs that miss the CTU cycle budget, and the search for the longest advance. They stay out of
-# design.json and of the default list, and run with --misses or by name. refold_ctu overruns: the
+# the default list, and run with --misses or by name. refold_ctu overruns: the
 # second commit of the refold leaves both spare entries in folds, so the advance waits at the
 # command port for a fold of 71 units that queries slow down.
 misses=(
