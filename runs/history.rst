@@ -72,6 +72,14 @@ That saves cells, wire and hold repair in W11 but leaves the overflow over the c
 Three trials of moving the clock gates onto the register tree, for the reconvergence credit on
 their enables, raised the balance target instead (W10a to W10c).
 
+Later RTL changes mended port behaviour rather than timing. Z1 (``runs/route_z1.rst``) laid out
+the parked writes of commit bbb6d01 with the aging on data delays only. H1 and its repeat H2
+(``runs/route_j1.rst``) laid out commit 57b938d's command rule with the aging on clock paths again:
+-345 ps at global route before hold repair, and a hold repair there that stood still for hours.
+J1 lays out commit 8356dc9, where an open takes a reclaimed entry, with the same flow: a lighter
+tree (balance target 494 against 524 ps, 10,189 hold buffers against 15,411), -113 ps at the end of
+the tree stage and -172 ps at global route before hold repair, with 998 overflow.
+
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3
 (the write's take, ``runs/place_c.rst``), without changing its behaviour in any cycle; runs C1 to C3

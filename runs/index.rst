@@ -718,3 +718,33 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 146,680 cells after the tree
      - ``route_z1.rst``
+   * - H1
+     - commit 57b938d's RTL (no command while every entry is busy), commit 5bf3675's constraints and flow (aging on data and clock paths)
+     - global route, hold repair, stopped
+     - -12.5 placed (1 endpoint), -194.7 at the end of the tree stage, -345.1 at global route before hold repair
+     - -212.3 at the end of the tree stage, -624.9 at global route
+     - +4.2 ps after the tree (15,411 buffers); -49.2 ps at SS at global route before repair
+     - 876 (layer M6 548, layer M4 306), 2.215 m of wire
+     - not run
+     - 157,529 cells after the tree
+     - ``route_j1.rst``
+   * - H2
+     - as H1, on another machine
+     - tree stage, hold repair; stopped when the machine was replaced
+     - as H1 at every stage reached
+     - as H1
+     - not reached
+     - not reached
+     - not run
+     - as H1
+     - ``route_j1.rst``
+   * - J1
+     - commit 8356dc9's RTL (an open takes a reclaimed entry), H1's constraints and flow
+     - global route with its hold repair
+     - -53.7 placed (133 endpoints), -113.4 at the end of the tree stage, -171.7 at global route before hold repair and -191.2 after it
+     - -3.2 placed, -44.3 at the end of the tree stage, -192.0 and -206.9 at global route
+     - +8.6 ps after the tree (10,189 buffers); at global route -34.2 ps at SS and -39.3 ps at FF before repair, +25.5 and +2.4 ps after it (190 buffers)
+     - 998 (layer M6 654, layer M4 279, layer M2 54), 2.224 m of wire
+     - not run
+     - 132,008 cells placed, 155,196 after the tree
+     - ``route_j1.rst``
