@@ -7,83 +7,64 @@ version sees, and a commit makes the winner part of its parent's version in one 
 is one flat level on ASAP7 at 800 MHz, with twelve SRAM macros, a 512-bit through-bus and a
 register port on its own 100 MHz clock.
 
-![placed layout of run Z1 (commit bbb6d01's RTL): the pool row across the middle with its three gaps closed, the two pointer-map pairs in the south corners, the cells and the pins](runs/ncs_placed.png)
+![placed layout of run J1 (commit 8356dc9's RTL): the pool row across the middle with its three gaps closed, the two pointer-map pairs in the south corners, the cells and the pins](runs/ncs_placed.png)
 
 The design is **not signed off**. Release 1.0 is commit 94812a8: its layout is run E1's routed
-database, the first of that release's RTL through the whole flow, and its release run REL1 ends in
-SIGNOFF FAIL (`runs/release_1_0.rst`). Setup, hold, slew, routing, the supply drop, the placed-cell goal and
-a gate-level failure are open, each in `signoff/pending` with its figure and cause. The RTL passes
-its testbench, coverage and mutants, and the sign-off function checks pass in CI. Since the
-release, commit 5f880b8 has closed the register port's power-up reset gap behind the gate-level
-failure, and the closure runs carry copies of each clock gate beside its registers and timing repair
-after the tree (E2, `runs/route_e2.rst`). None has closed timing yet. Closing the pool channels
-during placement (O1, E4) cost more timing than it saved in overflow and was taken out again
-(`runs/route_e3.rst`). On the RTL of commit 4f7b416, E5 reads -124 ps after the tree and -267 ps with 1,531
-overflow at global route, and E6, with every M6 track for the router (V8, `runs/route_v.rst`),
--228 ps with 363 (`runs/route_e5.rst`); the detailed route from there (E7) ends with 9,077
-violations, most of them over the third pool pair. W2 (`runs/route_w.rst`) takes the commit walk's
-row select and the query's late selects off the critical paths without changing any port's cycle
-behaviour, and halves the failing endpoints at global route (2,123, TNS -89 ns, WNS -178 ps). W4 and W5
-(`runs/route_w5.rst`) take three more late selects out of the version table (commit d2c093d) and
-mend the clock balance's target (commit 397e7c9): W4 meets hold after the tree and leaves 126
-overflow at global route, W5 places with no failing endpoint. W6 and W7 (`runs/route_w7.rst`) make
-each clock-gate copy the leaf driver of its own registers and give the copies' enables trees of their
-own (commit 417afa5): the balance target falls from 531 to 467 ps and the clock pins over 45 ps from
-13 to 1. Before repair the row enables lose more in their spread than the gates gain, and after setup
-repair W7 reads -103 ps against W5's -130 ps. W6's global route, with the design repair before the
-tree alone, overflows by 3,738, and W7's by 5,059. Commit 46d8e6c registers
-the write stage's top entry, whose decode and select start the two largest failing groups; W8 places
-that RTL at -35.5 ps on 9 endpoints, where W5 placed at +0.2 ps, ends its tree stage at -97 ps with
-hold met, and overflows by 748 at global route, where setup reads -184 ps before repair
-(`runs/route_w9.rst`). Setup repair at global route made that worse (W9), and 20 congestion
-iterations took the overflow to 147 but setup to -686 ps, with the clock trunks detoured (W12). Most
-of the overflow lies over the third pool pair's channel, among the through-bus repeaters that the
-placement's repair put there, so commit 0c2ad61 places one repeater a bit in each pool channel
-itself. In W11 that saves 3,556 placement buffers, 5% of the wire and half the hold misses at
-global route, but the overflow over that channel stays (724 against 748), and setup there reads
--233 ps, now worst inside a pointer-map bank. D1 to D3
-trace the loss at global route to
-clock trunks detoured on layer M6, gate-copy enables and long repeater chains
-(`runs/route_d.rst`). The path to here is told in `runs/history.rst`.
+database, built from commit 8db63ba, which is still the last layout finished through detailed
+route, and its release run REL1 ends in SIGNOFF FAIL (`runs/release_1_0.rst`). Setup, hold, slew,
+routing, the supply drop, the placed-cell goal and a gate-level failure are open, each in
+`signoff/pending` with its figure and cause. The RTL passes its testbench, coverage and mutants,
+and the sign-off function checks pass in CI. The closure runs since the release are listed in
+`runs/index.rst` and told in `runs/history.rst`. None has met timing at global route and none has
+been routed in detail since E7, so the sign-off figures below are still those of release 1.0.
 
-The RTL of commit bbb6d01 parks the writes through the handle of an open that waits for a free entry
-beside the write pipeline, so neither the query port nor writes through other handles wait for an
-open (the nested run's CTU with three waiting opens and writes through them takes 13,041 cycles),
-and the register port's handshake runs through a core reset. The grade script ages late data delays
-only, so hold at SS is timed without the aging in sign-off as in the flow, and the shift mode times
-`scan_en`. Z1 lays out that design from synthesis to global route (`runs/route_z1.rst`): it places
-at -85.2 ps, ends the tree stage at -136.3 ps with hold met, and at global route overflows by 1,149
-with setup at -194.3 ps before hold repair. The hold repair there meets hold as the stage sees it,
-and sessions of their own still find -22.4 ps at FF on line-buffer inputs whose registers' clocks
-arrive 109 ps after the mean. It has not been routed in detail, and no sign-off run has read it, so
-the figures of S4 below are still those of release 1.0.
+In the RTL of commit 8356dc9 an open takes an aborted handle's entry while its reclaim runs, and
+the command port waits for an entry only while an open could be legal. A reopen late in a CTU
+therefore holds neither the commits nor the advance (`reopen_ctu` 13,044 cycles,
+`reopen_ctu_nested` 13,049, against at most 13,071), and the query and write ports keep their
+rates. Two CTU cases still overrun and are open: a commit, reopen and second commit of one handle
+late in the CTU, whose advance waits for a fold (`refold_ctu`, 13,113 cycles), and the longest
+advance, 77 cycles, which the specification derives and `advance_longest` measures (13,076 cycles
+a CTU). The grade script adds the 4% aging to late cell delays on data and clock paths at SS. Hold
+at SS is timed in the same session, so it takes the aging on the capture clock, which is stricter
+than specified, and the flow repairs hold against that condition. The flow's two-corner sessions
+also apply the aging at FF, so its hold repair there is stricter than sign-off's FF view too.
+
+Run J1 lays out that RTL from synthesis with the flow and constraints of commit 5bf3675
+(`runs/route_j1.rst`). It ends the tree stage at -113.4 ps with hold met, and its global route
+overflows by 998. Timed there by `make report-corners`, a session for each corner with the grade of
+its role, setup at SS reads -171.7 ps before the stage's hold repair and -191.2 ps on 4,902
+endpoints after it, while hold is met after it at both corners in both modes (+25.5 ps at SS, +2.4
+ps at FF) and `scan_en` meets setup and hold in the shift mode. J1 stops there: it has not been
+routed in detail, so no sign-off run has read it, and the table's sign-off figures are release
+1.0's.
 
 ## Targets and results
 
 Figures name the run that gave them (`runs/index.rst`). S4 and REL1 are the sign-off and release
-runs of release 1.0 on E1's database (commit 94812a8, `runs/release_1_0.rst`); E2 and E5 are the
-closure runs after it.
+runs of release 1.0 on E1's database (commit 94812a8, `runs/release_1_0.rst`); J1 is the layout
+of the present RTL, and `bench` means `scripts/run_bench.sh` on the present RTL.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed WNS -43.5 ps at SS (M6), -12.7 ps on commit 4f7b416's RTL (E5), -51.1 ps on commit 0ea9270's (W2); after the tree -240 ps (E1), -90 ps with gate copies and setup repair (E2), -124 ps on commit 4f7b416's RTL (E5), -108 ps on commit 0ea9270's (W2); at global route -313 ps on E2's tree with critical nets first (D3), -267 ps on E5's, -228 ps with every M6 track (E6), -178 ps on the RTL of commit 0ea9270 (W2); placed +0.2 ps, after the tree -130 ps on commit d2c093d's (W5), -123 ps with the design repair before the tree (W6), -103 ps after setup repair with the gates as leaf drivers (W7); on commit 46d8e6c's RTL -97 ps at the end of the tree stage and -184 ps at global route before repair (W8), -97 ps and -233 ps with the flow's bus repeaters (W11); on commit bbb6d01's RTL -85.2 ps placed, -136.3 ps at the end of the tree stage and -194.3 ps at global route before hold repair (Z1) | M6, E5, E1, E2, D3, E6, W2, W5, W6, W7, W8, W11, Z1 | open |
-| setup at SS, 4% aging | slack >= 0 | -484 ps, 6,004 of 38,837 endpoints, TNS -908 ns, routed and extracted; -56 ps at TT | S4 | open |
-| hold at SS and FF | slack >= 0 | -144 ps at SS and -130 ps at FF (691 and 1,566 endpoints) on E1, with the aging on the capture clock at SS; E2 meets hold after the tree with 11,081 buffers against E1's 17,369; without aging on clock paths Z1 meets hold after the tree (+8.2 ps), and at global route after repair reads -0.8 ps at SS and -22.4 ps at FF (port skew on line-buffer inputs) and -20.1 ps from `scan_en` in shift mode at FF | S4, E2, Z1 | open |
+| core clock | 800 MHz (1.25 ns) | on commit 8356dc9's RTL: -53.7 ps placed (133 endpoints), -113.4 ps at the end of the tree stage (TNS -44.3 ns), -171.7 ps at global route before hold repair (TNS -192.0 ns, 4,790 endpoints) and -191.2 ps after it (TNS -206.9 ns, 4,902 endpoints), all with the aging on data and clock paths at SS (J1); on commit 57b938d's RTL -194.7 ps at the end of the tree stage and -345.1 ps at global route (H1); earlier runs in `runs/index.rst` (Z1's figures there have the aging on data delays only) | J1, H1 | open |
+| setup at SS, 4% aging | slack >= 0 | routed and extracted: -484 ps, 6,004 of 38,837 endpoints, TNS -908 ns; -56 ps at TT (release 1.0); global route of commit 8356dc9's RTL, timed with the aging on data and clock paths: -191.2 ps, 4,902 endpoints, TNS -206.9 ns, after the stage's hold repair (not routed in detail, no sign-off run) | S4, J1 | open |
+| hold at SS and FF | slack >= 0 | routed and extracted on E1: -144 ps at SS with the aging on the capture clock, -130 ps at FF without it (691 and 1,566 endpoints); J1 after the tree: +8.6 ps in the flow's two-corner session (the aging at both corners); J1 at global route before its hold repair, a session for each corner: -34.2 ps at SS with the aging (49 endpoints), -39.3 ps at FF without it (792); after the stage's hold repair +25.5 ps at SS and +2.4 ps at FF in both modes, not extracted from a detailed route | S4, J1 | open |
 | max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b) | S4, W5, W7b | open |
 | clock skew at ports | 62.5 ps from the mean arrival | 157 ps at SS, 160 of 4,867 port registers over | S4 | open |
 | clock layers | M5 to M7 above the leaf buffers, pin access within 0.3 um | 1,504 of 2,000 trunk nets have pieces below M5 beyond the allowance | S4 | open |
-| routing | no overflow, no DRC | global route 1,517 overflow on E1 (876 on layer M6, 589 on layer M4), detailed route stopped after seven passes; 617 router markers, 116 shorts and 29 deck markers in S4; the closed pool channels take the overflow of E1's placement from 510 to 70 (O1) at a cost in timing that rules them out (E4); 1,531 on the RTL of commit 4f7b416 (E5), 363 with every M6 track for the router (E6), whose detailed route ends with 9,077 violations after seven passes (E7); 667 on the RTL of commit 0ea9270 (W2); 126 with commit d2c093d's merge row and mark register (W4); 3,738 on commit d2c093d's placement with the design repair before the tree (W6), 5,059 with the tree stage of commit 417afa5 (W7); 748 on commit 46d8e6c's RTL (W8), 147 with 20 congestion iterations at a cost of 500 ps of setup (W12), 724 with the flow's bus repeaters (W11); 1,149 on commit bbb6d01's RTL (Z1) | E1, S4, O1, E5, E6, E7, W2, W4, W6, W7, W8, W12, W11, Z1 | open |
+| routing | no overflow, no DRC | release 1.0 (E1): global route 1,517 overflow, detailed route stopped after seven passes, 617 router markers, 116 shorts and 29 deck markers in S4; commit 8356dc9's RTL: 998 overflow at global route (654 on layer M6, 279 on M4), not routed in detail (J1); earlier global routes from 126 to 5,059 in `runs/index.rst` | S4, J1 | open |
 | IR drop | 2% per rail | VSS 2.27% (15.9 mV) at pointer-map bank 0, VDD within 2%; the I1 grid, which is not in the release, takes the flow's estimate there from 13.9 to 11.4 mV | S4, I1 | open |
 | SLVT share | at most 32% of cells | 5.5% (7,621 of 137,324) | S4 | met |
-| scan | 8 chains, every flop | scan shift through all 8 chains passes on the final netlist, 18,305 flops; `scan_en` timed in shift mode on Z1's global route: setup +405.7 ps at SS, hold -20.1 ps at FF | S4, Z1 | met (shift); `scan_en` hold open |
+| scan | 8 chains, every flop, `scan_en` timed in shift mode | scan shift through all 8 chains passes on E1's final netlist, 18,305 flops; `scan_en` in shift mode on J1's global route, a session for each corner: setup +350.2 ps at SS, hold +24.0 ps at FF (not extracted from a detailed route, no sign-off run) | S4, J1 | met (shift); `scan_en` met at global route only |
 | outline | 2:1, 52% start utilisation | die 353.16 x 176.58 um, 52.1% at the floorplan | B1 | met |
-| size | at most 120,000 placed cells (synthesis plus a third), 12 SRAMs | 137,324 placed cells on E1 (116,569 at placement, M6) | S4 | open |
+| size | at most 120,000 placed cells (synthesis plus a third), 12 SRAMs | 137,324 placed cells on E1; J1: 132,008 after placement and 155,196 after the tree | S4, J1 | open |
 | query latency | at most 7 cycles | 6 cycles | S4 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S4 | met |
-| CTU cycles | at most 13,071 | 13,052 in S4; on commit bbb6d01's RTL 13,045 in the workload run and 13,041 in the nested run's CTU with three waiting opens and writes through them (`scripts/run_bench.sh`) | S4, bench | met |
-| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8) | S4 | open on the release's final netlist |
+| CTU cycles | at most 13,071 | 13,052 in S4; on commit 8356dc9's RTL 13,047 in the workload run, 13,044 with a reopen late in the CTU (`reopen_ctu`) and 13,049 with a nested chain (`reopen_ctu_nested`); misses: 13,113 where a commit, reopen and second commit of one handle come after the 12,990th query (`refold_ctu`), and the longest advance, 77 cycles against 72, which `advance_longest` drives, so such a CTU takes 13,076 (`scripts/run_bench.sh --misses`) | S4, bench | open |
+| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8); the RTL of commit 8356dc9 passes all 16 runs of `make bench` and the register crossing's sweep, and fails the two listed misses (`refold_ctu`, `advance_longest`) | S4, bench | open on the release's final netlist |
 | coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S4 | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S4 | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in S4; on commit 8356dc9's RTL 27 of 30 (2 equivalent, survivors in the pending row count, the opened entry's parent move and the gone entry's reset) and 18 of 20 (CI of commit 2b3b95a) | S4, CI | met |
 | four-state | no control output unknown after reset | passes on the RTL | S4 | met |
 | sign-off | SIGNOFF PASS | S4: SIGNOFF OPEN (19 checks pass; gatesim, routing, ir, drc, lvs, slack, clocks, electrical and goals open); REL1 with the release bars: SIGNOFF FAIL, the same nine checks failing and the record check passing | S4, REL1 | open |
 
@@ -96,14 +77,15 @@ The test command, which CI runs, is
 It runs lint, the sign-off function checks (`signoff run signoff/ncs.toml --only
 lock,design,bench,coverage,mutants`) beside the flow through global placement of the variant `ci`
 (placement without timing drive), the floorplan and scan check and its test on a damaged copy,
-`signoff run --early` on the placed database, the grade check with its bad cases, and two runs that
+`signoff run --early` on the placed database, the grade check with its bad cases, and the runs that
 sign-off's bench has no place for: the bench's power-up run (`make bench` builds it with a
-start-state deposit) and the register crossing's phase sweep (a bench of its own). It took 26
-minutes in a fresh clone of commit 90d84d0 with an empty HOME. Other targets:
+start-state deposit), the register crossing's phase sweep (a bench of its own), and the four
+reopen runs, since sign-off's bench takes twelve runs at most. It took 34 minutes in a fresh
+clone of commit 2b3b95a with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbenches with Verilator and runs the twelve runs of the top-level bench and the register crossing's phase sweep |
+| `make bench` | builds the testbenches with Verilator and runs the sixteen runs of the top-level bench and the register crossing's phase sweep (`scripts/run_bench.sh --misses` runs the two listed misses) |
 | `make lint` | Verilator lint and Yosys elaboration of the RTL |
 | `make four-state` | four-state simulation (Icarus) of the RTL after reset |
 | `make model` | the Murphi models of the version protocol (outside CI, about 13 minutes) |
