@@ -461,6 +461,17 @@ passes 16 of 16, coverage is 99.9% of lines and 99.8% of branches, and mutants a
 over all modules (2 others proved equivalent) and 18 of 20 in control logic (1 other proved
 equivalent). The five survivors are the five of F5.
 
+CI's function step on commit 2b3b95a (the RTL of commit 8356dc9, with an open's reuse of a
+reclaimed entry) passes the bench's 16 items and coverage, and catches 27 of 30 mutants over all
+modules (2 others proved equivalent) and 18 of 20 in control logic (1 other proved equivalent).
+The five survivors are again the five of F5: the pending row's counter, the opened entry's parent
+move, the gone entry's reset, the write-back register's tag index and the allocator's ready slot.
+An opened entry can now also be the entry of the running reclaim, which is still never a fold's
+survivor, so the parent-move mutant stays unreachable at the ports. One drawn mutant lies in the new
+command-port rule (``handle_left`` inverted, caught by ``backpressure``), and none in the reuse
+of the entry or the takeover of its slots. Those are checked by ``reopen_reclaim``, outside the
+mutant run, and for their data by ``workload`` and ``nested``.
+
 Protocol models
 ---------------
 
