@@ -280,7 +280,8 @@ Five runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of th
 which ``design.json`` already lists, so these four run in the project's own bench only (``make
 bench``, and CI's own bench step), and coverage and mutants do not count them. ``refold_ctu``
 overruns the budget and ``advance_longest`` is a search, so these two stay out of both lists and
-run with ``--misses``, or one at a time with ``test=NAME``. Every response is checked against the model as in the other runs.
+run with ``--misses``, or one at a time with ``test=NAME``. Every response is checked against the
+model as in the other runs.
 
 ``reopen_ctu`` opens handles 1 to 11 under the root after the start-up reset, and every handle *h*
 writes the 71 units (7 *i* + 13 *h*) mod 256. After 100 idle cycles, queries run one per cycle at
