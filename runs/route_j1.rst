@@ -154,6 +154,17 @@ The hold buffers cost 19.5 ps of setup at SS. Setup at SS stays the open item: 4
 3,045 of them in the version table, 807 in the allocator and 449 in commit control. These are
 global-route figures, without extraction from a detailed route.
 
+``make report-grt`` reads the tree on the global route's parasitics. The registers' clock
+latency spreads from 242.5 ps (pointer-map bank 3's macro) to 590.5 ps at SS, and 509 of the
+32,525 pins of the clock network are over the 45 ps limit, 419 of them buffer inputs::
+
+    clock-pin slew: worst 186.3 ps at clkbuf_3_2_0_clk/A, 509 of 32525 pins over 45 ps
+    pins over 45 ps by cell and direction: {BUF input} 419 {BUF output} 35 {SDFH input} 50
+    {ICG output} 1 {CKINVDC input} 4
+
+Every SRAM's clock arrives ahead of the registers that drive its inputs, by 4.7 ps (pool bank 0's
+border macro) to 85.0 ps, against the 50 ps that the floorplan schedules.
+
 What was not run
 ----------------
 
@@ -161,8 +172,8 @@ No detailed route, fill, final database or GDS of J1 was made, so no sign-off ru
 and there is no extracted timing, DRC, LVS, supply-drop or clock-layer figure for it. E7's detailed
 route of a design of this size took 3 hours 17 minutes with eight threads, more than was left
 after J1's global route, and the global route's overflow and setup were far from the state in
-which a detailed route is worth starting. ``make report-cts`` (clock latency, skew and clock-pin
-slew after the tree) was not run on J1. H1's hold figure at global route comes from a session of
+which a detailed route is worth starting. ``make report-cts`` (the tree on placement parasitics) was
+not run on J1. H1's hold figure at global route comes from a session of
 its own with the aging at SS and was not taken at FF, and H2 was not timed beyond what the flow
 printed.
 

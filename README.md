@@ -50,7 +50,7 @@ of the present RTL, and `bench` means `scripts/run_bench.sh` on the present RTL.
 | core clock | 800 MHz (1.25 ns) | on commit 8356dc9's RTL: -53.7 ps placed (133 endpoints), -113.4 ps at the end of the tree stage (TNS -44.3 ns), -171.7 ps at global route before hold repair (TNS -192.0 ns, 4,790 endpoints) and -191.2 ps after it (TNS -206.9 ns, 4,902 endpoints), all with the aging on data and clock paths at SS (J1); on commit 57b938d's RTL -194.7 ps at the end of the tree stage and -345.1 ps at global route (H1); earlier runs in `runs/index.rst` (Z1's figures there have the aging on data delays only) | J1, H1 | open |
 | setup at SS, 4% aging | slack >= 0 | routed and extracted: -484 ps, 6,004 of 38,837 endpoints, TNS -908 ns; -56 ps at TT (release 1.0); global route of commit 8356dc9's RTL, timed with the aging on data and clock paths: -191.2 ps, 4,902 endpoints, TNS -206.9 ns, after the stage's hold repair (not routed in detail, no sign-off run) | S4, J1 | open |
 | hold at SS and FF | slack >= 0 | routed and extracted on E1: -144 ps at SS with the aging on the capture clock, -130 ps at FF without it (691 and 1,566 endpoints); J1 after the tree: +8.6 ps in the flow's two-corner session (the aging at both corners); J1 at global route before its hold repair, a session for each corner: -34.2 ps at SS with the aging (49 endpoints), -39.3 ps at FF without it (792); after the stage's hold repair +25.5 ps at SS and +2.4 ps at FF in both modes, not extracted from a detailed route | S4, J1 | open |
-| max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b) | S4, W5, W7b | open |
+| max transition | 70 ps data, 45 ps clock | 10,675 pins over at SS (worst 1,235 ps); clock pins 519.2 ps worst at SS, 2,084 of 25,212 over 45 ps; after the tree on placement parasitics, 13 of 18,685 register and clock-gate clock pins over 45 ps (W5), 1 of 19,683 with the gates as leaf drivers (W7b); at J1's global route 509 of 32,525 clock-network pins over 45 ps at SS, worst 186.3 ps at a trunk buffer input (`make report-grt`) | S4, W5, W7b, J1 | open |
 | clock skew at ports | 62.5 ps from the mean arrival | 157 ps at SS, 160 of 4,867 port registers over | S4 | open |
 | clock layers | M5 to M7 above the leaf buffers, pin access within 0.3 um | 1,504 of 2,000 trunk nets have pieces below M5 beyond the allowance | S4 | open |
 | routing | no overflow, no DRC | release 1.0 (E1): global route 1,517 overflow, detailed route stopped after seven passes, 617 router markers, 116 shorts and 29 deck markers in S4; commit 8356dc9's RTL: 998 overflow at global route (654 on layer M6, 279 on M4), not routed in detail (J1); earlier global routes from 126 to 5,059 in `runs/index.rst` | S4, J1 | open |
