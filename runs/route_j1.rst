@@ -154,8 +154,8 @@ The hold buffers cost 19.5 ps of setup at SS. Setup at SS stays the open item: 4
 3,045 of them in the version table, 807 in the allocator and 449 in commit control. These are
 global-route figures, without extraction from a detailed route.
 
-``make report-grt`` reads the tree on the global route's parasitics. The registers' clock
-latency spreads from 242.5 ps (pointer-map bank 3's macro) to 590.5 ps at SS, and 509 of the
+``make report-grt`` reads the tree on the global route's parasitics. The clock latency at
+SS spreads from 242.5 ps, at pointer-map bank 3's macro, to 590.5 ps at a register, and 509 of the
 32,525 pins of the clock network are over the 45 ps limit, 419 of them buffer inputs::
 
     clock-pin slew: worst 186.3 ps at clkbuf_3_2_0_clk/A, 509 of 32525 pins over 45 ps
