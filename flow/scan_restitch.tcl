@@ -58,15 +58,68 @@ proc chain_start {index} {
   return $net
 }
 
+# The stitch at placement joins the port to its last flop's output net, which may also feed logic,
+# and the placement's repair then buffers that net for all its loads: the buffer that drives the
+# port may drive logic too. Only a buffer whose output net reaches nothing but the pin below it
+# belongs to the port, so the walk back from the port stops at the first net with another load, and
+# the pin moved is the one below that net.
 proc chain_end {index} {
   set target [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   set net [$target getNet]
   if {$net eq "NULL"} { restitch_error "scan_out\[$index\] has no net" }
-  set driver [net_driver $net]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return [lindex [signal_inputs [$driver getInst]] 0]
+  set bterms 1
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 - $bterms || [llength [$net getBTerms]] != $bterms} { return $target }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $target }
+    set target [lindex [signal_inputs [$driver getInst]] 0]
+    set net [$target getNet]
+    set bterms 0
   }
-  return $target
+  restitch_error "scan_out\[$index\] is behind more than 64 buffers"
+}
+
+# A buffer that drives a scan output and nothing else, directly or through such buffers; the
+# pins of these follow the chain's end
+proc serves_scan_out_only {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] == 1 && ![llength $loads]} { return [string match {scan_out\[*} [[lindex $bterms 0] getName]] }
+    if {[llength $bterms] || [llength $loads] != 1} { return 0 }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return 0
+}
+
+# The source of every input pin and output port that the restitch must leave alone: all but the
+# scan inputs and the scan outputs. A source is the driving pin or the input port.
+proc functional_sources {} {
+  set sources [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    } else {
+      set source [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]} }]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} continue
+      dict set sources "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} {
+        dict set sources [$bterm getName] $source
+      }
+    }
+  }
+  return $sources
 }
 
 proc leaf_of {inst} {
@@ -98,6 +151,7 @@ proc nearest_unit {place units} {
   return [list $best $best_distance]
 }
 
+set sources_before [functional_sources]
 set moved 0
 set steps_before 0
 set steps_after 0
@@ -196,6 +250,18 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 close $report
 
+# A net made for a scan output keeps the port's name after the port has left it for the chain's new
+# end. The Verilog writer gives such a net the port bit's own name, and a reader then takes the
+# logic that it still feeds for a second driver of the port.
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set named [$block findNet [$port getName]]
+  if {$named ne "NULL" && $named ne [$port getNet]} {
+    $named rename "scan_out_logic_$index"
+    utl::report "Scan restitch: the net [$port getName], which the port has left, renamed scan_out_logic_$index"
+  }
+}
+
 # Repeaters left without a load (those that served only a scan input that moved)
 set removed 0
 set again 1
@@ -217,3 +283,24 @@ while {$again} {
   }
 }
 utl::report "Scan restitch: $moved scan inputs moved, leaf changes $steps_before before and $steps_after after, $removed repeaters without a load removed"
+
+# The restitch moves scan inputs and scan outputs only: every other pin keeps its source, and a pin
+# that is gone belongs to a removed repeater. No net bears the name of a port that it is not on.
+set changed {}
+dict for {pin source} [functional_sources] {
+  if {![dict exists $sources_before $pin]} {
+    lappend changed "$pin (new)"
+  } elseif {[dict get $sources_before $pin] ne $source && ![serves_scan_out_only [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+    lappend changed "$pin ([dict get $sources_before $pin] -> $source)"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    lappend changed "net [$bterm getName] (named as the port, not on it)"
+  }
+}
+if {[llength $changed]} {
+  restitch_error "[llength $changed] changes outside the scan paths: [join [lrange $changed 0 9] {, }]"
+}
+utl::report "Scan restitch: [dict size $sources_before] functional pins and ports keep their sources"
