@@ -394,14 +394,15 @@ What is not signed off
 ----------------------
 
 The design has not passed sign-off. Release 1.0 (commit 94812a8) is run E1's database; its sign-off
-run S4 ends open and its release run REL1 fails, and every miss stands in ``signoff/pending`` with
-its figure and cause. The open rows are these.
+run S4 ends open and its release run REL1 fails, and every miss of those runs stood in
+``signoff/pending`` with its figure and cause. Release 1.0's final netlist also fails the bench from
+one random start (the register port's power-up reset gap, closed in the RTL since); the present
+flow's netlist after the tree passes every run of sign-off's bench from every start (run J2), so the
+list has no row for it. The open rows are these.
 
 ==================  ==============================================================================
 row                 what is open
 ==================  ==============================================================================
-``ncs:gatesim``     the final netlist fails the bench from one of the three random starts (the
-                    register port's power-up reset gap, closed in the RTL after the release)
 ``ncs:routing``     router markers and shorts left by detailed route
 ``ncs:drc``         DRC markers left by detailed route
 ``ncs:lvs``         shorts left by detailed route
@@ -413,6 +414,8 @@ row                 what is open
 ``clock_slew``      clock-tree pin transitions over 45 ps (the block's own script)
 ``clock_layers``    clock nets above the leaf buffers with pieces below M5 (the block's own script)
 ``timing_model``    three ``wr_ver`` inputs of the timing views beyond the 5 ps tolerance
+``ncs:record:*``    the run record's cell area, exceptions and excepted endpoints, which are
+                    release 1.0's and which the present design has moved
 ==================  ==============================================================================
 
 Until these close, every timing, power and IR figure that the chip takes from the block is
