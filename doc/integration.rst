@@ -397,8 +397,8 @@ The design has not passed sign-off. Release 1.0 (commit 94812a8) is run E1's dat
 run S4 ends open and its release run REL1 fails, and every miss of those runs stood in
 ``signoff/pending`` with its figure and cause. Release 1.0's final netlist also fails the bench from
 one random start (the register port's power-up reset gap, closed in the RTL since); the present
-flow's netlist after the tree passes every run of sign-off's bench from every start (run J2), so the
-list has no row for it. The open rows are these.
+flow's netlists after the tree and after global route pass every run of sign-off's bench from every
+start (run J2), so the list has no row for it. The open rows are these.
 
 ==================  ==============================================================================
 row                 what is open

@@ -79,6 +79,10 @@ the parked writes of commit bbb6d01 with the aging on data delays only. H1 and i
 J1 lays out commit 8356dc9, where an open takes a reclaimed entry, with the same flow: a lighter
 tree (balance target 494 against 524 ps, 10,189 hold buffers against 15,411), -113 ps at the end of
 the tree stage and -172 ps at global route before hold repair, with 998 overflow.
+J2 (``runs/route_j2.rst``) repeats J1 with a scan restitch that moves only a scan output's own
+pins and checks that every other pin keeps its driver. Its tree stage is J1's within a few
+buffers, and sign-off's equivalence and gate-level bench pass on the netlists of its tree stage
+and global route.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3

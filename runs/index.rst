@@ -748,3 +748,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 132,008 cells placed, 155,196 after the tree
      - ``route_j1.rst``
+   * - J2
+     - commit 8356dc9's RTL, J1's constraints and flow with the scan restitch of commit 347026c
+     - global route with its hold repair
+     - as J1 through placement; -113.4 at the end of the tree stage
+     - -44.5 at the end of the tree stage
+     - +8.6 ps after the tree (10,191 buffers); at global route, in the flow's two-corner session, -51.3 ps before repair and -4.2 ps after it
+     - 1,146 (layer M6 732, layer M4 327, layer M2 70), 2.223 m of wire
+     - not run
+     - 132,008 cells placed, 155,244 after the tree; 21,445 um2 after the tree and 21,712 at global route (sign-off's placement check)
+     - ``route_j2.rst``

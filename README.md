@@ -10,11 +10,12 @@ register port on its own 100 MHz clock.
 ![placed layout of run J1 (commit 8356dc9's RTL): the pool row across the middle with its three gaps closed, the two pointer-map pairs in the south corners, the cells and the pins](runs/ncs_placed.png)
 
 The design is **not signed off**. Release 1.0 is commit 94812a8: its layout is run E1's routed
-database, built from commit 8db63ba, which is still the last layout finished through detailed
-route, and its release run REL1 ends in SIGNOFF FAIL (`runs/release_1_0.rst`). Setup, hold, slew,
-routing, the supply drop, the placed-cell goal and a gate-level failure are open, each in
-`signoff/pending` with its figure and cause. The RTL passes its testbench, coverage and mutants,
-and the sign-off function checks pass in CI. The closure runs since the release are listed in
+database, built from commit 8db63ba, which is still the last layout finished through detailed route,
+and its release run REL1 ends in SIGNOFF FAIL (`runs/release_1_0.rst`). Setup, hold, slew, routing,
+the supply drop, the placed-cell goal and three figures of the run record (cell area, exceptions and
+excepted endpoints, which the present design has moved since release 1.0's record) are open, each in
+`signoff/pending` with its figure and cause. The RTL passes its testbench, coverage and mutants, and
+the sign-off function checks pass in CI. The closure runs since the release are listed in
 `runs/index.rst` and told in `runs/history.rst`. None has met timing at global route and none has
 been routed in detail since E7, so the sign-off figures below are still those of release 1.0.
 
@@ -37,12 +38,15 @@ its role, setup at SS reads -171.7 ps before the stage's hold repair and -191.2 
 endpoints after it, while hold is met after it at both corners in both modes (+25.5 ps at SS, +2.4
 ps at FF) and `scan_en` meets setup and hold in the shift mode. J1 stops there: it has not been
 routed in detail, so no sign-off run has read it, and the table's sign-off figures are release
-1.0's.
+1.0's. Run J2 (`runs/route_j2.rst`) repeats J1 with the scan restitch of commit 347026c, which moves
+only a scan output's own pins after the tree and checks that every other pin keeps its driver;
+sign-off's equivalence check and gate-level bench pass on the netlists of J2's tree stage and global
+route.
 
 ## Targets and results
 
 Figures name the run that gave them (`runs/index.rst`). S4 and REL1 are the sign-off and release
-runs of release 1.0 on E1's database (commit 94812a8, `runs/release_1_0.rst`); J1 is the layout
+runs of release 1.0 on E1's database (commit 94812a8, `runs/release_1_0.rst`); J1 and J2 are layouts
 of the present RTL, and `bench` means `scripts/run_bench.sh` on the present RTL.
 
 | target | specification | measured | run | state |
@@ -62,7 +66,7 @@ of the present RTL, and `bench` means `scripts/run_bench.sh` on the present RTL.
 | query latency | at most 7 cycles | 6 cycles | S4 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S4 | met |
 | CTU cycles | at most 13,071 | 13,052 in S4; on commit 8356dc9's RTL 13,047 in the workload run, 13,044 with a reopen late in the CTU (`reopen_ctu`) and 13,049 with a nested chain (`reopen_ctu_nested`); misses: 13,113 where a commit, reopen and second commit of one handle come after the 12,990th query (`refold_ctu`), and the longest advance, 77 cycles against 72, which `advance_longest` drives, so such a CTU takes 13,076 (`scripts/run_bench.sh --misses`) | S4, bench | open |
-| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8); the RTL of commit 8356dc9 passes all 16 runs of `make bench` and the register crossing's sweep, and fails the two listed misses (`refold_ctu`, `advance_longest`) | S4, bench | open on the release's final netlist |
+| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8); the RTL of commit 8356dc9 passes all 16 runs of `make bench` and the register crossing's sweep, and fails the two listed misses (`refold_ctu`, `advance_longest`); J2's netlists after the tree and after global route, and the synthesised netlist, pass all 12 runs of sign-off's bench from all four starts (`signoff run --only gatesim` on a copy of each database) | S4, bench, J2 | open on the release's final netlist; no routed netlist since |
 | coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S4 | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in S4; on commit 8356dc9's RTL 27 of 30 (2 equivalent, survivors in the pending row count, the opened entry's parent move and the gone entry's reset) and 18 of 20 (CI of commit 2b3b95a) | S4, CI | met |
 | four-state | no control output unknown after reset | passes on the RTL | S4 | met |
@@ -80,8 +84,8 @@ lock,design,bench,coverage,mutants`) beside the flow through global placement of
 `signoff run --early` on the placed database, the grade check with its bad cases, and the runs that
 sign-off's bench has no place for: the bench's power-up run (`make bench` builds it with a
 start-state deposit), the register crossing's phase sweep (a bench of its own), and the four
-reopen runs, since sign-off's bench takes twelve runs at most. It took 34 minutes in a fresh
-clone of commit 2b3b95a with an empty HOME. Other targets:
+reopen runs, since sign-off's bench takes twelve runs at most. It took 31 minutes in a fresh
+clone of commit 154b5a2 with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
