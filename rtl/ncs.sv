@@ -117,6 +117,10 @@ module ncs #(
 
     // write queue
     logic [QUEUE_DEPTH-1:0]              queue_valid;
+    logic [QUEUE_DEPTH-1:0]              queue_current;
+    logic                                reuse_take;
+    logic                                open_wait;
+    logic [ENTRIES-1:0]                  reuse_entry;
     logic [QUEUE_DEPTH-1:0][7:0]         queue_unit;
     logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] queue_entry;
     logic [QUEUE_DEPTH-1:0][255:0]       queue_data;
@@ -243,7 +247,7 @@ module ncs #(
         .map_address       (query_map_address),
         .map_owner         (query_map_owner),
         .map_slot          (query_map_slot),
-        .queue_valid       (queue_valid),
+        .queue_valid       (queue_current),
         .queue_unit        (queue_unit),
         .queue_entry       (queue_entry),
         .queue_data        (queue_data),
@@ -292,6 +296,7 @@ module ncs #(
         .write_new         (write_new),
         .write_entry       (write_entry),
         .command_open      (command_open),
+        .open_wait         (open_wait),
         .command_commit    (command_commit),
         .command_abort     (command_abort),
         .command_handle    (command_handle),
@@ -334,6 +339,7 @@ module ncs #(
         .handle_only_child (handle_only_child),
         .command_base      (command_base),
         .command_open      (command_open),
+        .open_wait         (open_wait),
         .command_commit    (command_commit),
         .command_abort     (command_abort),
         .command_handle    (command_handle),
@@ -361,6 +367,8 @@ module ncs #(
         .queue_count       (queue_count),
         .write_idle        (write_idle),
         .write_adopt       (write_adopt),
+        .reuse_take        (reuse_take),
+        .reuse_entry       (reuse_entry),
         .walk_request      (walk_request),
         .walk_bank         (walk_bank),
         .walk_step_unit    (walk_step_unit),
@@ -408,6 +416,8 @@ module ncs #(
         .wr_mode           (wr_mode),
         .wr_border         (wr_border),
         .advance_hold_next (advance_hold_next),
+        .open_wait         (open_wait),
+        .open_handle       (command_handle),
         .advance_clear     (advance_clear),
         .free_slots        (free_slots),
         .stage_valid       (write_stage_valid),
@@ -417,10 +427,13 @@ module ncs #(
         .stage_open        (write_open),
         .stage_known       (write_known),
         .stage_entry       (write_entry),
+        .reuse_take        (reuse_take),
+        .reuse_entry       (reuse_entry),
         .offer_valid       (offer_valid),
         .offer_slot        (offer_slot),
         .take              (take),
         .queue_valid       (queue_valid),
+        .queue_current     (queue_current),
         .queue_unit        (queue_unit),
         .queue_entry       (queue_entry),
         .queue_data        (queue_data),

@@ -29,6 +29,7 @@ module ncs_commit #(
     input  logic [VERSIONS-1:0]               handle_only_child,
     input  logic [EW-1:0]                     command_base,
     output logic                              command_open,
+    output logic                              open_wait,
     output logic                              command_commit,
     output logic                              command_abort,
     output logic [4:0]                        command_handle,
@@ -58,6 +59,8 @@ module ncs_commit #(
     input  logic [QW:0]                       queue_count,
     input  logic                              write_idle,
     output logic                              write_adopt,
+    output logic                              reuse_take,
+    output logic [ENTRIES-1:0]                reuse_entry,
 
     // pointer-map walk port
     output logic                              walk_request,
@@ -199,7 +202,10 @@ module ncs_commit #(
     assign is_abort = command_valid && command_op == OP_ABORT;
     assign is_advance = command_valid && command_op == OP_ADVANCE;
 
-    assign command_open = is_open && legal_open;
+    // An open that finds every entry held waits here until a walk frees or hands over one. The
+    // port lets that happen only while a fold is pending, so the wait ends with the fold.
+    assign open_wait = is_open && legal_open && !entry_available && !reuse_ready;
+    assign command_open = is_open && legal_open && !open_wait;
     assign command_commit = is_commit && legal_commit;
     assign command_abort = is_abort && legal_abort;
     assign command_handle = command_ver;
@@ -214,7 +220,7 @@ module ncs_commit #(
         if (is_advance) begin
             command_done = advance_finish;
         end else if (command_valid) begin
-            command_done = 1'b1;
+            command_done = !open_wait;
         end
     end
 
@@ -226,6 +232,8 @@ module ncs_commit #(
 
     // walk queue, one place per entry
     localparam int WQW = $clog2(ENTRIES);
+
+    logic [WQW:0]               folds_left;
 
     logic [ENTRIES-1:0][EW-1:0] walk_queue_entry;
     logic [ENTRIES-1:0]         walk_queue_fold;
@@ -262,7 +270,7 @@ module ncs_commit #(
         if (rst_n && !advance_clear) begin
             assert (!walk_queue_push || walk_queue_count < (WQW + 1)'(ENTRIES));
             assert (!(command_open && walk_finish && command_entry == gone_entry && !reuse_ready));
-            assert (!(is_open && legal_open && !entry_available && !reuse_ready));
+            assert (!open_wait || folds_left != '0);
             assert (!walk_queue_pop || !entry_free[walk_entry]);
         end
     end
@@ -533,6 +541,8 @@ module ncs_commit #(
     assign reuse_ready = walk_state == WALK_STEP && !walk_is_fold && !walk_reused;
     assign reuse_now = walk_reused || (command_open && reuse_ready);
     assign command_entry = reuse_ready ? walk_entry_q : free_index;
+    assign reuse_take = command_open && reuse_ready;
+    assign reuse_entry = entry_select;
 
     always_comb begin
         adopt_step = 1'b0;
@@ -781,9 +791,10 @@ module ncs_commit #(
     assign end_target = survivor_entry;
 
     // The port takes a command while an entry can be taken after this cycle's command and walk
-    // end, or while every handle is open, when no open can be legal. So every accepted open takes
-    // effect in the next cycle and no open ever waits. A waiting open would leave its handle
-    // without an entry for the writes through it.
+    // end, while every handle is open, when no open can be legal, or while a fold is pending.
+    // Only in the last case can an open wait, and its wait ends with the fold. The port does not
+    // wait for the fold itself, because the commits, aborts and the advance that end a CTU take
+    // no entry.
     logic [ENTRIES-1:0]  entry_usable;
     logic                one_usable;
     logic                two_usable;
@@ -802,8 +813,17 @@ module ncs_commit #(
     assign one_usable = |entry_usable;
     assign two_usable = |(entry_usable & (entry_usable - 1'b1));
     assign reclaim_pop = walk_queue_pop && !walk_queue_fold[walk_queue_head];
-    assign entry_left = advance_clear || !handle_left || fold_end || reclaim_pop
-                        || (command_open ? two_usable : one_usable);
+    assign entry_left = advance_clear || !handle_left || fold_end || reclaim_pop || command_commit
+                        || folds_left != '0 || (command_open ? two_usable : one_usable);
+
+    // folds queued or running
+    always_ff @(posedge clk) begin
+        if (!rst_n || advance_clear) begin
+            folds_left <= '0;
+        end else begin
+            folds_left <= folds_left + (WQW + 1)'(command_commit) - (WQW + 1)'(fold_end);
+        end
+    end
 
     // entry free list
     always_ff @(posedge clk) begin

@@ -40,6 +40,7 @@ module ncs_version_table #(
 
     // commands, applied at the end of the cycle
     input  logic                              command_open,
+    input  logic                              open_wait,
     input  logic                              command_commit,
     input  logic                              command_abort,
     input  logic [4:0]                        command_handle,
@@ -165,19 +166,31 @@ module ncs_version_table #(
     logic [EW-1:0] lookup_top;
     logic [EW-1:0] open_kept;
     logic          open_moves;
+    logic          handle_lookup_open;
+    logic [EW-1:0] handle_lookup_kept;
+    logic          handle_lookup_moves;
+    logic          wait_parent_open;
+    logic          lookup_waiting;
 
     always_comb begin
-        lookup_open = 1'b0;
-        lookup_kept = '0;
-        lookup_moves = 1'b0;
+        handle_lookup_open = 1'b0;
+        handle_lookup_kept = '0;
+        handle_lookup_moves = 1'b0;
         for (int h = 0; h < VERSIONS; h++) begin
             if (query_handle == 5'(h)) begin
-                lookup_open = open_next[h];
-                lookup_kept = top_kept[h];
-                lookup_moves = top_moves[h];
+                handle_lookup_open = open_next[h];
+                handle_lookup_kept = top_kept[h];
+                handle_lookup_moves = top_moves[h];
             end
         end
     end
+
+    // A waiting open holds the command register, so no other command applies meanwhile and the
+    // parent's top as it stands is its top after this cycle. The handle compare picks last.
+    assign lookup_waiting = open_wait && query_handle == command_handle;
+    assign lookup_open = lookup_waiting ? wait_parent_open : handle_lookup_open;
+    assign lookup_kept = lookup_waiting ? open_kept : handle_lookup_kept;
+    assign lookup_moves = lookup_waiting ? open_moves : handle_lookup_moves;
 
     assign lookup_move = fold_end && lookup_moves;
     assign lookup_top = ({EW{lookup_move}} & end_target) | ({EW{!lookup_move}} & lookup_kept);
@@ -482,10 +495,12 @@ module ncs_version_table #(
     always_comb begin
         open_kept = '0;
         open_moves = 1'b0;
+        wait_parent_open = 1'b0;
         for (int h = 0; h < VERSIONS; h++) begin
             if (command_parent == 5'(h)) begin
                 open_kept = top[h];
                 open_moves = top_gone[h];
+                wait_parent_open = open[h];
             end
         end
         open_ancestor_kept = '0;

@@ -23,6 +23,8 @@ module ncs_write #(
     input  logic [127:0]                        wr_border,
 
     input  logic                                advance_hold_next,
+    input  logic                                open_wait,
+    input  logic [4:0]                          open_handle,
     input  logic                                advance_clear,
     input  logic [10:0]                         free_slots,
 
@@ -35,6 +37,10 @@ module ncs_write #(
     input  logic                                stage_known,
     input  logic [ENTRIES-1:0]                  stage_entry,
 
+    // an open that takes the entry of a running reclaim
+    input  logic                                reuse_take,
+    input  logic [ENTRIES-1:0]                  reuse_entry,
+
     // allocator
     input  logic                                offer_valid,
     input  logic [9:0]                          offer_slot,
@@ -42,6 +48,7 @@ module ncs_write #(
 
     // queue contents
     output logic [QUEUE_DEPTH-1:0]              queue_valid,
+    output logic [QUEUE_DEPTH-1:0]              queue_current,
     output logic [QUEUE_DEPTH-1:0][7:0]         queue_unit,
     output logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] queue_entry,
     output logic [QUEUE_DEPTH-1:0][255:0]       queue_data,
@@ -85,6 +92,7 @@ module ncs_write #(
     logic         input_valid;
     logic [8:0]   input_pos;
     logic [4:0]   input_ver;
+    logic         held;
 
     // The port's rst_n only gates the ready output. Acceptance takes the core reset alone, so that
     // the port reset stays off the core's paths; a transfer counted in the first cycle of a reset
@@ -98,8 +106,10 @@ module ncs_write #(
             input_valid <= 1'b0;
             input_pos <= '0;
             input_ver <= '0;
+            held <= 1'b0;
         end else begin
-            input_valid <= accept;
+            input_valid <= accept || held;
+            held <= accept ? open_wait && wr_ver == open_handle : held && open_wait;
             if (accept) begin
                 input_pos <= wr_pos;
                 input_ver <= wr_ver;
@@ -133,14 +143,16 @@ module ncs_write #(
     logic legal;
     logic push_write;
 
-    assign stage_valid = input_valid && !input_pos[8];
+    // A write through the handle of a waiting open, accepted after the open, waits here until
+    // the open takes effect. The version table reloads its handle's entry every cycle meanwhile.
+    assign stage_valid = input_valid && !held && !input_pos[8];
     assign stage_handle = input_ver;
     assign stage_unit = input_pos[7:0];
 
     assign legal = stage_valid && stage_open;
     assign push_write = legal;
     assign take = legal && !stage_known;
-    assign error_write = input_valid && !legal;
+    assign error_write = input_valid && !held && !legal;
 
 
     // queue places
@@ -149,6 +161,7 @@ module ncs_write #(
     logic [QUEUE_DEPTH-1:0]         place_new;
     logic [QUEUE_DEPTH-1:0]         place_mapped;
     logic [QUEUE_DEPTH-1:0]         place_issued;
+    logic [QUEUE_DEPTH-1:0]         place_stale;
     logic [QUEUE_DEPTH-1:0][9:0]    place_slot;
     logic [QUEUE_DEPTH-1:0][7:0]    place_unit;
     logic [QUEUE_DEPTH-1:0][ENTRIES-1:0] place_entry;
@@ -171,6 +184,7 @@ module ncs_write #(
             place_new <= '0;
             place_mapped <= '0;
             place_issued <= '0;
+            place_stale <= '0;
             head <= '0;
             tail <= '0;
             map_pointer <= '0;
@@ -186,8 +200,14 @@ module ncs_write #(
             if (map_request && map_grant) begin
                 place_issued[map_pointer] <= 1'b1;
             end
+            for (int k = 0; k < QUEUE_DEPTH; k++) begin
+                if (reuse_take && |(place_entry[k] & reuse_entry)) begin
+                    place_stale[k] <= 1'b1;
+                end
+            end
             if (push) begin
                 place_valid[tail] <= 1'b1;
+                place_stale[tail] <= 1'b0;
                 place_copy[tail] <= copy_queue;
                 place_new[tail] <= !copy_queue && !stage_known;
                 place_mapped[tail] <= copy_queue;
@@ -233,6 +253,12 @@ module ncs_write #(
     end
 
     assign queue_valid = place_valid & ~place_copy;
+
+    // An open may take the entry of an aborted version while that version's writes still wait
+    // here. Such a write keeps its entry for the pointer-map update, which the running reclaim
+    // then frees, but from the open on it is no write of the new handle, so it forwards to no
+    // query.
+    assign queue_current = queue_valid & ~place_stale;
     assign queue_unit = place_unit;
     assign queue_entry = place_entry;
     assign queue_head = head;
@@ -251,6 +277,7 @@ module ncs_write #(
             assert (!(push_write && copy_queue));
             assert (!push || !place_valid[tail]);
             assert (!accept || (!place_valid[tail] && !push && !copy_queue));
+            assert (!(reuse_take && push_write && |(stage_entry & reuse_entry)));
         end
     end
 
@@ -288,7 +315,7 @@ module ncs_write #(
         if (!rst_n) begin
             wr_ready_q <= 1'b1;
         end else begin
-            wr_ready_q <= !accept && !advance_hold_next && room && slots_ok;
+            wr_ready_q <= !accept && !held && !advance_hold_next && room && slots_ok;
         end
     end
 
