@@ -140,8 +140,8 @@ written the unit follow it. The handle's parent and siblings do not see it until
 
 The write port accepts at most one write every other cycle: ``wr_ready`` is low in the cycle after a
 write is accepted. It is also low for the whole of an advance, while the block's write queue is
-full and while fewer than four slots of the state pool are free, and at no other time. Commands
-never hold it, so writes keep their rate whatever the number of entries in use. The queue can
+full, while fewer than four slots of the state pool are free, and while a write through the handle
+of a waiting open (see Commit port) waits for that open, and at no other time. The queue can
 fill while the query port is idle, when a write follows another to the same unit within a few cycles
 (the unit's pointer word is locked from the first write's read to its write-back), meets a
 background walk's accesses to its bank or, beside line-buffer loads, follows writes to other units
@@ -172,7 +172,8 @@ Commit port
 
 The commit port carries one version command per transfer. ``cmt_ready`` is a register that is
 high when the command register is empty and no wait for an internal entry applies (see below), so
-at most one command is accepted every other cycle.
+at most one command is accepted every other cycle. An open that waits for an entry holds the
+command register until it takes effect.
 
 ===========  ============================================================================
 ``cmt_op``   command
@@ -200,21 +201,28 @@ The block has ``VERSIONS`` + 1 internal entries for versions. An open takes an e
 commit or an abort leaves a walk to finish in the background. Walks run one at a time, in order of
 acceptance. A commit's entry returns when its fold ends. An aborted handle's entry can be taken by
 an open as soon as its reclaim has started, so an open accepted two cycles after the abort takes it
-when no walk runs ahead of the reclaim, and the reclaim then goes on beside the new handle.
-``cmt_ready`` is low only where, once the command in hand has taken effect, no entry can be taken
-and some handle other than the root is closed, so that a legal open could follow. It rises in the
-cycle after an entry can be taken again. Every accepted open therefore takes effect in the cycle
-after its acceptance, and writes through the new handle are ordinary writes from then on. The
-query and write ports never wait for entries.
+when no walk runs ahead of the reclaim, and the reclaim then goes on beside the new handle. Commits,
+aborts and the advance take no entry.
+
+``cmt_ready`` waits for an entry only where, once the command in hand has taken effect, no entry
+can be taken, some handle other than the root is closed, so that a legal open could follow, and no
+fold is queued or running. It rises in the cycle after an entry can be taken again or a fold is
+queued. While a fold is queued or running the port takes every command. An open that then finds
+no entry waits inside the block until the first fold ends and frees one, and takes effect in the
+cycle after that end. While it waits, ``cmt_ready`` is low, a query through the new handle sees the
+parent's view, which is the new handle's view, and a write through the new handle accepted after
+the open waits with ``wr_ready`` low and takes effect in the cycle after the open. This is the
+one case in which a write waits for a command. Every other accepted open takes effect in the cycle
+after its acceptance. The query port never waits for entries.
 
 For example, with handles 0 to 11 open, an abort of 3 and a new open of 3 do not wait: the open
 takes 3's old entry while its reclaim runs, and the spare entry stays free. While every handle is
-open, no open can be legal, so ``cmt_ready`` does not wait for entries at all. A wait arises only
-where folds of recent commits hold every spare entry. With handles 0 to 11 open, the commit of 11,
-a new open of 11 and a second commit of 11 leave handle 11 closed with both spare entries in folds,
-so ``cmt_ready`` stays low until the first fold ends, and that wait holds every kind of command,
-commits, aborts and the advance included. A closed handle number can be opened again by the next
-command.
+open, no open can be legal, so ``cmt_ready`` does not wait for entries at all. With handles 0 to 11
+open, the commit of 11, a new open of 11 and a second commit of 11 leave handle 11 closed with both
+spare entries in folds. The port still takes the next command at once. An advance or a commit there
+does not wait, and a third open of 11 waits inside the block until the first fold ends. A fold
+takes about one cycle for each unit that it walks while queries use one pointer-map bank in every
+cycle. A closed handle number can be opened again by the next command.
 
 Advance
 ~~~~~~~

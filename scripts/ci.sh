@@ -37,10 +37,10 @@ step floorplan make VARIANT=ci check-floorplan test-check-floorplan
 step early make VARIANT=ci early
 step grade make VARIANT=ci check-grade test-check-grade
 # The power-up run needs the start-state deposit, which only the project's own bench build has,
-# the register crossing's sweep has a bench of its own, and the reopen runs are beyond the twelve
-# runs that sign-off's bench takes; sign-off's bench runs none of them
+# the register crossing's sweep has a bench of its own, and the reopen and refold runs are beyond
+# the twelve runs that sign-off's bench takes; sign-off's bench runs none of them
 step own_bench scripts/run_bench.sh test=power_up test=regs_crossing test=reopen_ctu \
-  test=reopen_ctu_nested test=reopen_reclaim
+  test=reopen_ctu_nested test=reopen_reclaim test=reopen_queued test=refold_ctu
 wait $function_job
 
 steps=7

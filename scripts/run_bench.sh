@@ -28,15 +28,17 @@ runs=(
   "+test=reopen_ctu +reopen_after=12960"
   "+test=reopen_ctu_nested"
   "+test=reopen_reclaim"
+  "+test=reopen_queued"
+  "+test=refold_ctu"
+  "+test=refold_ctu +refold=abort"
+  "+test=refold_ctu +chain"
 )
 period_ns=1.25
 
-# Runs that miss the CTU cycle budget, and the search for the longest advance. They stay out of
-# the default list, and run with --misses or by name. refold_ctu overruns: the
-# second commit of the refold leaves both spare entries in folds, so the advance waits at the
-# command port for a fold of 71 units that queries slow down.
+# The search for the longest advance misses the CTU cycle budget, because its advance takes 77
+# cycles and a CTU that ends with it takes 13,076. It stays out of the default list, and runs
+# with --misses or by name.
 misses=(
-  "+test=refold_ctu"
   "+test=advance_longest"
 )
 

@@ -172,12 +172,14 @@ module ncs_tb;
   // slots that it frees until it ends. A fold holds its entry until it ends, a reclaim only until
   // it starts, since an open can then take the entry. The bench cannot see a walk start or end,
   // so it keeps a walk until the walk must have ended: when cmt_ready shows an entry that could
-  // not be taken with the walk still running, or when its bound runs out (walk_due). The walk at
-  // the head has started from cycle head_start on.
+  // not be taken with the walk still running, shows that no fold is left or ends the wait of an
+  // open for the first fold, or when its bound runs out (walk_due). The walk at the head has
+  // started from cycle head_start on.
   typedef struct {
     longint accepted;
     bit     fold;
     int     steps;
+    int     least_steps;
     int     slots;
   } walk_t;
 
@@ -213,6 +215,24 @@ module ncs_tb;
   int         last_open_ver = 0;
   longint     new_handle_writes = 0;
   longint     cmt_low_for_entries = 0;
+
+  // An open accepted while folds may hold every spare entry can wait in the command register.
+  // The bench sees its end only as the rise of cmt_ready, so writes through its handle are held
+  // back from the model until then.
+  typedef struct {
+    int         pos;
+    int         ver;
+    unit_data_t data;
+  } held_write_t;
+
+  bit          open_waiting = 0;
+  longint      open_waiting_accept = -10;
+  int          open_waiting_ver = 0;
+  held_write_t held_writes[$];
+  longint      held_write_done = -10;
+  longint      opens_waited = 0;
+  longint      cmt_low_for_open = 0;
+  longint      writes_held = 0;
 
   // cycles in which the rules above leave no reason for wr_ready or cmt_ready to be low
   longint     wr_ready_bound = 0;
@@ -293,6 +313,7 @@ module ncs_tb;
     unit_data_t value;
     expect_t item;
     bit [255:0] payload;
+    bit may_wait;
 
     qry_accepted_now = 0;
     wr_accepted_now = 0;
@@ -322,6 +343,8 @@ module ncs_tb;
       clear_walks();
       queued_writes.delete();
       queue_full_possible = 0;
+      open_waiting = 0;
+      held_writes.delete();
       reset_run++;
       since_reset = 0;
       ctu_waiting_first = 1;
@@ -402,10 +425,15 @@ module ncs_tb;
                        free_history[(cycle - 3) & 7]));
       if (last_open_accept == cycle - 1 && wr_ver == last_open_ver)
         new_handle_writes++;
-      write_accepted(wr_pos, wr_ver);
-      model.write(wr_pos, wr_ver, {wr_border, wr_mode}, error);
-      if (error)
-        regs.error_event(ERR_WRITE);
+      if (open_waiting && wr_ver == open_waiting_ver) begin
+        held_writes.push_back('{wr_pos, wr_ver, {wr_border, wr_mode}});
+        writes_held++;
+      end else begin
+        write_accepted(wr_pos, wr_ver);
+        model.write(wr_pos, wr_ver, {wr_border, wr_mode}, error);
+        if (error)
+          regs.error_event(ERR_WRITE);
+      end
       regs.count_event(1);
       writes_total++;
       last_wr_accept = cycle;
@@ -425,6 +453,7 @@ module ncs_tb;
     // Then command
     if (cmt_valid && cmt_ready) begin
       cmt_accepted_now = 1;
+      may_wait = cmt_op == OP_OPEN && folds_pending() && entries_held_bound() > versions;
       walk_before_command(cmt_op, cmt_ver);
       error_bit = model.command(cmt_op, cmt_ver, cmt_parent);
       walk_after_command(cmt_op, error_bit < 0);
@@ -449,6 +478,11 @@ module ncs_tb;
       if (cmt_op == OP_OPEN && error_bit < 0) begin
         last_open_accept = cycle;
         last_open_ver = cmt_ver;
+        if (may_wait) begin
+          open_waiting = 1;
+          open_waiting_accept = cycle;
+          open_waiting_ver = cmt_ver;
+        end
       end
     end
 
@@ -490,6 +524,7 @@ module ncs_tb;
 
   int command_slots_before;
   int command_steps;
+  int command_least_steps;
 
   function automatic void clear_walks();
     walks.delete();
@@ -502,10 +537,16 @@ module ncs_tb;
     int p = model.parent[ver];
     command_slots_before = model.used_slots;
     command_steps = 0;
+    command_least_steps = 0;
     if (op == OP_ABORT && model.handle_ok(ver))
       command_steps = model.own_count[ver];
     if (op == OP_COMMIT && model.handle_ok(ver))
       command_steps = model.own_count[ver] + model.own_count[p];
+
+    // With no walk pending, the parent's units all sit in the fold's lower entry, so the fold
+    // walks at least the smaller of the two counts, one step a cycle at most
+    if (op == OP_COMMIT && model.handle_ok(ver) && walks.size() == 0)
+      command_least_steps = model.own_count[ver] < model.own_count[p] ? model.own_count[ver] : model.own_count[p];
   endfunction
 
   function automatic void walk_after_command(int op, bit legal);
@@ -515,6 +556,7 @@ module ncs_tb;
     walk.accepted = cycle;
     walk.fold = op == OP_COMMIT;
     walk.steps = command_steps;
+    walk.least_steps = command_least_steps;
     walk.slots = command_slots_before - model.used_slots;
     walks.push_back(walk);
     if (walks.size() == 1) begin
@@ -550,6 +592,22 @@ module ncs_tb;
       if (walks[i].fold || i > running)
         count++;
     return count;
+  endfunction
+
+  function automatic bit folds_pending();
+    foreach (walks[i])
+      if (walks[i].fold)
+        return 1;
+    return 0;
+  endfunction
+
+  // A fold is queued in the cycle after its commit and lets cmt_ready rise in the next one. It
+  // cannot end before it has issued a step for each unit of the smaller row.
+  function automatic int fold_surely_pending();
+    foreach (walks[i])
+      if (walks[i].fold && cycle <= walks[i].accepted + 2 + walks[i].least_steps)
+        return i;
+    return -1;
   endfunction
 
   // At most this many entries can be held, counting the head's reclaim until it must have started
@@ -628,34 +686,79 @@ module ncs_tb;
     if (cmt_ready && last_cmt_accept == cycle - 1)
       fail("cmt_ready high in the cycle after an accepted command");
 
+    // waiting open: cmt_ready rises in the cycle after the open takes effect, and writes held
+    // behind it take effect in that cycle
+    if (open_waiting && cmt_ready && since_reset > 1) begin
+      open_waiting = 0;
+      if (cycle > open_waiting_accept + 2) begin
+        int first_fold = -1;
+        opens_waited++;
+        foreach (walks[i])
+          if (walks[i].fold && first_fold < 0)
+            first_fold = i;
+        for (int i = 0; i <= first_fold; i++) begin
+          walks_retired_by_ready++;
+          retire_walk(cycle - 2);
+        end
+      end
+      if (held_writes.size() > 0)
+        held_write_done = cycle;
+      while (held_writes.size() > 0) begin
+        held_write_t held = held_writes.pop_front();
+        bit error;
+        write_accepted(held.pos, held.ver);
+        model.write(held.pos, held.ver, held.data, error);
+        if (error)
+          regs.error_event(ERR_WRITE);
+      end
+    end
+
     // wr_ready: low only after an accepted write, during an advance, with the write queue
-    // possibly full or fewer than five slots possibly free, never for a command or an entry
+    // possibly full or fewer than five slots possibly free, and while a write through the
+    // handle of a waiting open waits, up to the cycle in which it takes effect
     if (since_reset > 1 && last_wr_accept != cycle - 1 && !(advancing && advance_accepts[0] < cycle)
+        && held_writes.size() == 0 && held_write_done != cycle
         && !queue_full_possible && free_low_history[(cycle - 1) & 3] >= 5 && free_low_history[(cycle - 2) & 3] >= 5) begin
       wr_ready_bound++;
       if (!wr_ready)
-        fail($sformatf("wr_ready low with the write queue short of four writes and at least %0d slots free (%0d walks pending, %0d handles open)",
+        fail($sformatf("wr_ready low with no write held for an open, the write queue short of four writes and at least %0d slots free (%0d walks pending, %0d handles open)",
                        free_low_history[(cycle - 1) & 3], walks.size(), model.open_handles()));
     end
 
     // cmt_ready: outside an advance and the cycle after an accepted command it is low only while
-    // some handle other than the root is closed and no entry can be taken. High with a handle
-    // closed, it shows that the running walk leaves an entry, so the walks ahead of it have ended.
+    // an open waits in the command register, or while some handle other than the root is
+    // closed, no entry can be taken and no fold is queued or running. Low for entries, it shows
+    // that every fold has ended. High with a handle closed and no fold listed, it shows that the
+    // running walk leaves an entry, so the walks ahead of it have ended.
     if (since_reset > 1 && versions > 0 && last_cmt_accept != cycle - 1 && !(advancing && advance_accepts[0] < cycle)) begin
       int open_handles = model.open_handles();
       int held = entries_held_bound();
+      int pending_fold = fold_surely_pending();
       int running = 0;
+      int last_fold = -1;
 
-      if (open_handles == versions || held <= versions)
+      if (!open_waiting && (open_handles == versions || held <= versions || pending_fold >= 0))
         cmt_ready_bound++;
-      if (!cmt_ready) begin
+      if (!cmt_ready && open_waiting) begin
+        cmt_low_for_open++;
+      end else if (!cmt_ready) begin
         cmt_low_for_entries++;
         if (open_handles == versions)
-          fail($sformatf("cmt_ready low with every handle open (%0d walks pending)", walks.size()));
+          fail($sformatf("cmt_ready low with every handle open and no open waiting (%0d walks pending)", walks.size()));
         else if (held <= versions)
           fail($sformatf("cmt_ready low with at most %0d of %0d entries held (%0d handles open, %0d walks pending)",
                          held, versions + 1, open_handles, walks.size()));
-      end else if (open_handles < versions) begin
+        else if (pending_fold >= 0)
+          fail($sformatf("cmt_ready low while the fold of the commit accepted in cycle %0d is still queued or running",
+                         walks[pending_fold].accepted));
+        foreach (walks[i])
+          if (walks[i].fold)
+            last_fold = i;
+        for (int i = 0; i <= last_fold; i++) begin
+          walks_retired_by_ready++;
+          retire_walk(cycle - 2);
+        end
+      end else if (open_handles < versions && !open_waiting && !folds_pending()) begin
         while (running < walks.size() && open_handles + walk_entries(running) > versions)
           running++;
         for (int i = 0; i < running; i++) begin
@@ -998,9 +1101,10 @@ module ncs_tb;
   function automatic void finish_run();
     $display("query stall cycles: advance %0d, response back-pressure %0d, other %0d (%0d of them with cmt_ready low)",
              stall_advance, stall_response, stall_other, stall_command_busy);
-    $display("cmt_ready low for entries %0d cycles, held high in %0d; wr_ready held high in %0d cycles; walks seen to end by cmt_ready %0d, by their bound %0d; writes through a new handle in the cycle after its open %0d",
-             cmt_low_for_entries, cmt_ready_bound, wr_ready_bound, walks_retired_by_ready, walks_retired_by_bound,
-             new_handle_writes);
+    $display("cmt_ready low for entries %0d cycles, for waiting opens %0d, held high in %0d; wr_ready held high in %0d cycles; walks seen to end by cmt_ready %0d, by their bound %0d; writes through a new handle in the cycle after its open %0d",
+             cmt_low_for_entries, cmt_low_for_open, cmt_ready_bound, wr_ready_bound, walks_retired_by_ready,
+             walks_retired_by_bound, new_handle_writes);
+    $display("opens that waited for an entry %0d, writes held behind them %0d", opens_waited, writes_held);
     $display("queries %0d, writes %0d, commands %0d, line-buffer loads %0d, responses %0d, bottom-row units %0d, register accesses %0d",
              queries_total, writes_total, commands_total, lbi_total, responses, lbo_transfers, register_acks);
     if (failures == 0 && rsp_expect.size() != 0)

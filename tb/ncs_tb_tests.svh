@@ -654,10 +654,11 @@
   // A fold walks the smaller of its two rows (the specification, section Commit). With every
   // entry in use, two commits of the deepest handle, each followed by its reopen: the reopen
   // after the first commit takes the spare entry, and the second commit leaves the deepest handle
-  // closed with both spare entries in folds. The second reopen then waits at the command port
-  // for the end of the first fold, and its wait shows the length of that walk. A 200-unit winner
-  // into a 2-unit parent and a 2-unit winner into a 202-unit parent must each let the reopen
-  // through within the limit, far below the 200 steps of the larger row.
+  // closed with both spare entries in folds. The port still takes the second reopen at once, and
+  // the reopen waits inside the block for the end of the first fold, so its wait shows the length
+  // of that walk. A 200-unit winner into a 2-unit parent and a 2-unit winner into a 202-unit
+  // parent must each let the reopen through within the limit, far below the 200 steps of the
+  // larger row.
   task automatic fold_wait_case(int deep, int upper, string what, int limit);
     int waited;
     tick(3);
@@ -666,12 +667,13 @@
     push_command(OP_OPEN, deep, upper);
     push_command(OP_COMMIT, deep);
     push_command(OP_OPEN, deep, upper);
+    command_wait_length(4, waited);
     settle();
-    waited = cmt_waits[3];
-    $display("nested: a reopen behind the fold of %s waited %0d cycles", what, waited);
-    if (cmt_waits[2] != 0)
-      fail($sformatf("a second commit of the deepest handle waited %0d cycles with every handle open",
-                     cmt_waits[2]));
+    $display("nested: a reopen behind the fold of %s waited %0d cycles inside the block", what, waited);
+    for (int i = 1; i < 4; i++)
+      if (cmt_accepts[i] - cmt_accepts[i - 1] != 2)
+        fail($sformatf("fold of %s: command %0d was accepted %0d cycles after the one before, expected 2",
+                       what, i + 1, cmt_accepts[i] - cmt_accepts[i - 1]));
     if (waited > limit)
       fail($sformatf("a reopen behind the fold of %s waited %0d cycles, more than %0d", what, waited, limit));
   endtask
@@ -1342,9 +1344,10 @@
   // handle 5 under handle 4, and handle 2 holds all 64 units of pointer-map bank 0. Handle 2 is
   // aborted and reopened under handle 3 at once, so that the reopen takes the old entry while its
   // reclaim runs. Handle 5 is then committed, reopened and committed again, which leaves handle 5
-  // closed and both spare entries in folds, so cmt_ready stays low until the first fold of handle
-  // 5 ends. That fold is empty and runs behind the reclaim, so cmt_ready rises at the reclaim's end
-  // and a fixed offset more. Handle 2 is reopened under handle 3, so that it can be committed. The
+  // closed and both spare entries in folds. The port takes every command while a fold is queued,
+  // so it rises two cycles after the second commit, and a third open of handle 5 is accepted then
+  // and waits inside the block until the first fold of handle 5 ends. That fold is empty and runs
+  // behind the reclaim, so cmt_ready rises at the reclaim's end and a fixed offset more. The
   // trials' own traffic stays in pointer-map bank 3, where it never delays the reclaim, so
   // cmt_ready rises at the same offset from the open in every trial. A first trial with no write
   // finds that offset.
@@ -1372,7 +1375,7 @@
   // query in every cycle from the cycle after the open on. The queries read the first unit
   // through handle 2 and both units through its parent, or only the parent where handle 2 is
   // committed. Returns the offsets of the accepted writes and of the rise of cmt_ready after the
-  // second commit of handle 5, and wr_ready by offset. The written data stays in reopen_values.
+  // third open of handle 5, and wr_ready by offset. The written data stays in reopen_values.
   task automatic reopen_trial(int units[$], int offsets[$], bit commit, output int accepted[$],
                               output int rise, output bit ready[int]);
     longint opened;
@@ -1388,6 +1391,7 @@
     push_command(OP_COMMIT, 5);
     push_command(OP_OPEN, 5, 4);
     push_command(OP_COMMIT, 5);
+    push_command(OP_OPEN, 5, 4);
     if (commit)
       push_command(OP_COMMIT, 2);
     for (int i = 0; i < 400; i++) begin
@@ -1404,17 +1408,17 @@
     rise = -1;
     while (rise < 0 || cycle < opened + rise + 12) begin
       ready[int'(cycle - opened)] = wr_ready;
-      if (rise < 0 && cmt_accepts.size() >= 5 && cmt_ready && cycle > cmt_accepts[4] + 1)
+      if (rise < 0 && cmt_accepts.size() >= 6 && cmt_ready && cycle > cmt_accepts[5] + 1)
         rise = int'(cycle - opened);
       tick();
       if (cycle - opened > 2000) begin
-        fail("reopen trials: cmt_ready did not rise after the second commit of handle 5");
+        fail("reopen trials: cmt_ready did not rise after the third open of handle 5");
         finish_run();
       end
     end
-    if (cmt_accepts[4] - opened != 6)
-      fail($sformatf("reopen trials: the commands on handle 5 waited, the last accepted %0d cycles after the reopen",
-                     cmt_accepts[4] - opened));
+    if (cmt_accepts[5] - opened != 8)
+      fail($sformatf("reopen trials: the commands on handle 5 waited, the third open accepted %0d cycles after the reopen, expected 8",
+                     cmt_accepts[5] - opened));
     accepted.delete();
     foreach (wr_accepts[i])
       accepted.push_back(int'(wr_accepts[i] - opened));
@@ -1488,7 +1492,7 @@
 
     reopen_trial('{}, '{}, 0, accepted, rise, ready);
     reclaim_end = rise;
-    $display("nested: reopen trials, cmt_ready rises %0d cycles after the reopen of handle 2, behind its reclaim",
+    $display("nested: reopen trials, cmt_ready rises %0d cycles after the reopen of handle 2, behind its reclaim and the open that waits for it",
              reclaim_end);
     if (reclaim_end < 60)
       fail($sformatf("reopen trials: cmt_ready rose %0d cycles after the reopen of handle 2, before a reclaim of 64 units could end",
@@ -1526,8 +1530,9 @@
   endtask
 
   // The commit of the reopened handle, offered behind two writes through it of different units
-  // and the commands on handle 5, waits at the command port for the end of the first fold of
-  // handle 5 and is accepted when cmt_ready rises. The parent then sees both units. Had the commit overtaken a write, the write would find its
+  // and the commands on handle 5, waits behind the third open of handle 5, which holds the
+  // command register until the first fold of handle 5 ends, and is accepted when cmt_ready rises.
+  // The parent then sees both units. Had the commit overtaken a write, the write would find its
   // handle closed and set the error bit.
   task automatic case_commit_after_reopen_writes();
     int accepted[$];
@@ -1535,7 +1540,7 @@
     bit ready[int];
     reopen_trial('{bank_unit(3, 10), bank_unit(3, 11)}, '{3, 7}, 1, accepted, rise, ready);
     reopen_trial_check("commit behind two writes", '{3, 7}, accepted, rise, ready);
-    if (cmt_accepts.size() != 6 || cmt_accepts[5] - cmt_accepts[1] != rise)
+    if (cmt_accepts.size() != 7 || cmt_accepts[6] - cmt_accepts[1] != rise)
       fail("reopen trials: the commit was not accepted in the cycle in which cmt_ready rose");
     reopen_model_check("commit behind two writes", bank_unit(3, 10), 3, reopen_values[0]);
     reopen_model_check("commit behind two writes", bank_unit(3, 11), 3, reopen_values[1]);
@@ -1691,6 +1696,123 @@
     write_rate_check(label, from, to, lows);
     query_all(8, 0);
     query_all(0, 0);
+    settle();
+    status_idle_check();
+  endtask
+
+  // An open that waits for an entry (the interface specification, Commit port and Write port).
+  // Every handle is open under the root but the deepest, which is under the one above it, and both
+  // hold 48 units, so that a fold of the deepest handle walks 48 units or more. The deepest handle
+  // is committed, reopened and committed again, which puts both spare entries in folds, handle 1
+  // is aborted, and the deepest handle is opened once more. The port takes all five commands two
+  // cycles apart, and the last open waits inside the block for the end of the first fold. A write
+  // through its handle, offered in the cycle after the open, is accepted and waits with wr_ready
+  // low, and a second one behind it is accepted in the cycle after the first takes effect, which
+  // is the cycle in which cmt_ready rises. Queries through the handle in every cycle must see the
+  // parent's view until then and the write from then on. Then the deepest handle writes 30 more
+  // units, and its commit, reopen, second commit and an advance are each taken two cycles after
+  // the one before, while the first fold still runs.
+  task automatic case_waiting_open();
+    int deep = versions - 1;
+    int upper = versions - 2;
+    int unit = 20;
+    int next_unit = 21;
+    unit_data_t parent_value;
+    unit_data_t written;
+    longint opened;
+    longint rise = -1;
+    int low_cycles = 0;
+    int high_cycles = 0;
+
+    fresh_ctu();
+    for (int h = 1; h < versions; h++)
+      push_command(OP_OPEN, h, h == deep ? upper : 0);
+    settle();
+    for (int i = 0; i < 48; i++) begin
+      void'(push_write(i, upper));
+      void'(push_write(100 + i, deep));
+    end
+    settle();
+    tick(20);
+    parent_value = model.view(upper, unit);
+
+    // five commands, then the writes and queries from the cycle after the last
+    clear_accepts();
+    push_command(OP_COMMIT, deep);
+    push_command(OP_OPEN, deep, upper);
+    push_command(OP_COMMIT, deep);
+    push_command(OP_ABORT, 1);
+    push_command(OP_OPEN, deep, upper);
+    wr_gate_commands = commands_total + 5;
+    qry_gate_commands = commands_total + 5;
+    written = push_write(unit, deep);
+    void'(push_write(next_unit, deep));
+    for (int i = 0; i < 160; i++)
+      push_query(i % 4 == 3 ? next_unit : unit, i % 8 == 7 ? upper : deep);
+
+    while (cmt_accepts.size() < 5)
+      tick();
+    opened = cmt_accepts[4];
+    tick();
+    while (rise < 0) begin
+      if (cmt_ready) begin
+        rise = cycle;
+        if (model.view(deep, unit) !== parent_value)
+          fail("waiting open: the model shows the held write before the open took effect");
+      end else if (wr_accepts.size() == 1 && cycle > wr_accepts[0]) begin
+        if (wr_ready)
+          high_cycles++;
+        else
+          low_cycles++;
+      end
+      tick();
+      if (cycle - opened > 3000) begin
+        fail("waiting open: cmt_ready did not rise after the open");
+        finish_run();
+      end
+    end
+    settle();
+
+    $display("nested: waiting open accepted in cycle %0d, cmt_ready rose in cycle %0d, writes accepted in cycles %0d and %0d, wr_ready low in %0d cycles and high in %0d between them",
+             opened, rise, wr_accepts[0], wr_accepts.size() > 1 ? wr_accepts[1] : -1, low_cycles, high_cycles);
+    for (int i = 1; i < 5; i++)
+      if (cmt_accepts[i] - cmt_accepts[i - 1] != 2)
+        fail($sformatf("waiting open: command %0d was accepted %0d cycles after the one before, expected 2",
+                       i + 1, cmt_accepts[i] - cmt_accepts[i - 1]));
+    if (rise - opened < 3)
+      fail($sformatf("waiting open: cmt_ready rose %0d cycles after the open, so the open did not wait", rise - opened));
+    if (wr_accepts.size() != 2 || wr_accepts[0] != opened + 1)
+      fail("waiting open: the first write through the new handle was not accepted in the cycle after the open");
+    else if (wr_accepts[1] != rise + 1)
+      fail($sformatf("waiting open: the second write was accepted %0d cycles after cmt_ready rose, expected 1",
+                     wr_accepts[1] - rise));
+    if (high_cycles != 0)
+      fail($sformatf("waiting open: wr_ready high in %0d cycles while the held write waited", high_cycles));
+    reopen_model_check("waiting open", unit, deep, written);
+    if (qry_accepts.size() != 160 || qry_accepts[0] != opened + 1 || qry_accepts[159] != opened + 160)
+      fail("waiting open: the queries through the new handle did not go in one every cycle from the open on");
+    if (qry_accepts[159] <= rise)
+      fail("waiting open: the queries ended before the held write took effect");
+    status_idle_check();
+
+    // commands that end a CTU while the first fold runs
+    for (int i = 0; i < 30; i++)
+      void'(push_write(150 + i, deep));
+    settle();
+    tick(20);
+    clear_accepts();
+    push_command(OP_COMMIT, deep);
+    push_command(OP_OPEN, deep, upper);
+    push_command(OP_COMMIT, deep);
+    push_command(OP_ADVANCE, 0);
+    settle();
+    while (advance_accepts.size() > 0)
+      tick();
+    for (int i = 1; i < 4; i++)
+      if (cmt_accepts[i] - cmt_accepts[i - 1] != 2)
+        fail($sformatf("folds before an advance: command %0d was accepted %0d cycles after the one before, expected 2",
+                       i + 1, cmt_accepts[i] - cmt_accepts[i - 1]));
+    query_all(0);
     settle();
     status_idle_check();
   endtask
@@ -1939,6 +2061,7 @@
     case_reopen_write_order();
     case_commit_after_reopen_writes();
     case_reopen_write_rate();
+    case_waiting_open();
   endtask
 
   // Advance with folds and reclaims pending (R5), and the ports during it
@@ -2034,6 +2157,13 @@
     case_transfers_behind_advance();
     status_idle_check();
     case_advance_with_full_pool();
+
+    // the CTU budget with the refold of refold_ctu at its end
+    fresh_ctu();
+    reg_write('h8, 'h3F);
+    budget_setup(0, 1);
+    refold_commands(versions - 1);
+    budget_stream(12990);
   endtask
 
   // The clearing cycle of an advance frees every slot, so the write port opens with the others,
@@ -2843,9 +2973,11 @@
   // and units that the aborted version did not hold, beside queries through handle 3 and the root.
   // Every response is checked against the model, and once the block is idle STATUS must show the
   // model's count of free slots, so a slot that the reclaim and a takeover both free, or neither,
-  // shows there. With refold set, the last handle is committed, reopened and committed again
-  // behind the reopen, so that cmt_ready rises only after the reclaim and an empty fold have
-  // ended, which places the writes against the reclaim's progress.
+  // shows there. With refold set, the last handle is committed, reopened, committed again and
+  // opened a third time behind the reopen. The port takes all four at once, and the third open
+  // waits inside the block until the first fold of the last handle, an empty one queued behind
+  // the reclaim, has ended, so the rise of cmt_ready after it places the writes against the
+  // reclaim's progress.
   int reclaim_holder = 3;
   int reclaim_held[$];
   int reclaim_other[$];
@@ -2874,7 +3006,7 @@
 
   // One trial. Writes go through handle 3 at the given offsets from the reopen, and a second
   // abort follows at offset abort_offset unless it is negative. Returns the offsets of the
-  // accepted writes and, with refold set, of the rise of cmt_ready after the refold.
+  // accepted writes and, with refold set, of the rise of cmt_ready after the third open.
   task automatic reclaim_trial(int units[$], int offsets[$], bit refold, int abort_offset,
                                output int accepted[$], output int rise);
     int last = versions - 1;
@@ -2890,6 +3022,7 @@
       push_command(OP_COMMIT, last);
       push_command(OP_OPEN, last, last - 1);
       push_command(OP_COMMIT, last);
+      push_command(OP_OPEN, last, last - 1);
     end
     if (abort_offset >= 0) begin
       push_command(OP_ABORT, reclaim_holder, 0, abort_offset - 1);
@@ -2913,18 +3046,18 @@
                      reclaim_holder, opened - cmt_accepts[0]));
     rise = -1;
     while (refold && rise < 0) begin
-      if (cmt_accepts.size() >= 5 && cmt_ready && cycle > cmt_accepts[4] + 1)
+      if (cmt_accepts.size() >= 6 && cmt_ready && cycle > cmt_accepts[5] + 1)
         rise = int'(cycle - opened);
       tick();
       if (cycle - opened > 4000) begin
-        fail("reopen_reclaim: cmt_ready did not rise after the refold");
+        fail("reopen_reclaim: cmt_ready did not rise after the third open of the last handle");
         finish_run();
       end
     end
     settle();
-    if (refold && cmt_accepts[4] - opened != 6)
-      fail($sformatf("reopen_reclaim: the refold commands waited, the last accepted %0d cycles after the reopen",
-                     cmt_accepts[4] - opened));
+    if (refold && cmt_accepts[5] - opened != 8)
+      fail($sformatf("reopen_reclaim: the refold commands waited, the third open accepted %0d cycles after the reopen, expected 8",
+                     cmt_accepts[5] - opened));
     accepted.delete();
     foreach (wr_accepts[i])
       accepted.push_back(int'(wr_accepts[i] - opened));
@@ -3022,19 +3155,259 @@
     end
   endtask
 
-  // As reopen_ctu with the last handle under the one before it. The last handle is committed,
-  // opened again and committed again, which leaves it closed with both spare entries in folds, so
-  // the advance waits at the command port for the end of the first fold, a walk of 71 units.
-  task automatic test_refold_ctu();
-    int mark = 12990;
-    int last = versions - 1;
-    void'($value$plusargs("reopen_after=%d", mark));
-    budget_setup(0, 1);
+  // As reopen_ctu with the last handle under the one before it, or with every handle in one chain
+  // (+chain). The last handle is committed, opened again and committed again, which leaves it
+  // closed with both spare entries in folds, and the advance must not wait for the first fold, a
+  // walk of 852 / VERSIONS units. With +refold=abort the commands are instead the commit of the
+  // last handle, the abort of the one before and its open under the one above.
+  task automatic refold_commands(int last);
+    string shape = "reopen";
+    void'($value$plusargs("refold=%s", shape));
     budget_commands.delete();
     budget_commands.push_back('{0, OP_COMMIT, last, 0});
-    budget_commands.push_back('{0, OP_OPEN, last, last - 1});
-    budget_commands.push_back('{0, OP_COMMIT, last, 0});
+    if (shape == "abort") begin
+      budget_commands.push_back('{0, OP_ABORT, last - 1, 0});
+      budget_commands.push_back('{0, OP_OPEN, last - 1, last - 2});
+    end else begin
+      budget_commands.push_back('{0, OP_OPEN, last, last - 1});
+      budget_commands.push_back('{0, OP_COMMIT, last, 0});
+    end
+  endtask
+
+  task automatic test_refold_ctu();
+    int mark = 12990;
+    void'($value$plusargs("reopen_after=%d", mark));
+    budget_setup($test$plusargs("chain"), 1);
+    refold_commands(versions - 1);
     budget_stream(mark);
+  endtask
+
+  // Reopen beside a queued write (the interface specification, Commit port). Queries of one
+  // pointer-map bank in every cycle hold that bank's writes in the write queue. The aborted
+  // handle's write of a unit waits there while the handle number is opened again under an ancestor
+  // whose own write of the unit waits behind it, and a query through the new handle must return
+  // the ancestor's data. Each trial starts from a core reset of two cycles, and its cycles count
+  // from the reset's first cycle.
+  localparam int TIMED_QUERY   = 0;
+  localparam int TIMED_WRITE   = 1;
+  localparam int TIMED_COMMAND = 2;
+
+  typedef struct {
+    int         at;
+    int         port;
+    int         op;
+    int         pos;
+    int         ver;
+    int         parent;
+    unit_data_t data;
+  } timed_transfer_t;
+
+  timed_transfer_t timed_transfers[$];
+
+  function automatic void timed_query(int at, int pos, int ver);
+    timed_transfers.push_back('{at, TIMED_QUERY, 0, pos, ver, 0, '0});
+  endfunction
+
+  function automatic void timed_write(int at, int pos, int ver, unit_data_t data);
+    timed_transfers.push_back('{at, TIMED_WRITE, 0, pos, ver, 0, data});
+  endfunction
+
+  function automatic void timed_command(int at, int op, int ver, int parent = 0);
+    timed_transfers.push_back('{at, TIMED_COMMAND, op, 0, ver, parent, '0});
+  endfunction
+
+  function automatic string timed_text(timed_transfer_t item);
+    cmt_item_t command_item;
+    if (item.port == TIMED_QUERY)
+      return $sformatf("query of unit %0d through %0d", item.pos, item.ver);
+    if (item.port == TIMED_WRITE)
+      return $sformatf("write through %0d to unit %0d", item.ver, item.pos);
+    command_item.delay = 0;
+    command_item.op = item.op;
+    command_item.ver = item.ver;
+    command_item.parent = item.parent;
+    return command_text(command_item);
+  endfunction
+
+  // The transfer must be on its port and accepted in this cycle
+  function automatic void timed_ready_check(string label, timed_transfer_t item, int offset);
+    bit valid = item.port == TIMED_QUERY ? qry_valid : item.port == TIMED_WRITE ? wr_valid : cmt_valid;
+    bit ready = item.port == TIMED_QUERY ? qry_ready : item.port == TIMED_WRITE ? wr_ready : cmt_ready;
+    string name = item.port == TIMED_QUERY ? "qry_ready" : item.port == TIMED_WRITE ? "wr_ready" : "cmt_ready";
+
+    if (!valid)
+      fail($sformatf("%s: the %s is not offered in cycle %0d, because its port still holds an earlier transfer",
+                     label, timed_text(item), offset));
+    else if (!ready)
+      fail($sformatf("%s: %s low in cycle %0d, where the %s must be accepted", label, name, offset,
+                     timed_text(item)));
+  endfunction
+
+  // Acceptance cycles of one port against the schedule, both in order
+  function automatic void timed_accept_check(string label, longint first, int port, longint accepts[$]);
+    timed_transfer_t due[$];
+
+    foreach (timed_transfers[i])
+      if (timed_transfers[i].port == port)
+        due.push_back(timed_transfers[i]);
+    due.sort() with (item.at);
+
+    foreach (due[i]) begin
+      if (i >= accepts.size())
+        fail($sformatf("%s: the %s, due in cycle %0d, was not accepted", label, timed_text(due[i]), due[i].at));
+      else if (accepts[i] - first != due[i].at)
+        fail($sformatf("%s: the %s, due in cycle %0d, was accepted in cycle %0d", label, timed_text(due[i]),
+                       due[i].at, accepts[i] - first));
+    end
+    if (accepts.size() > due.size())
+      fail($sformatf("%s: %0d transfers accepted on a port that had %0d due", label, accepts.size(), due.size()));
+  endfunction
+
+  // The drivers take a pushed item at the clock edge after the push, so each transfer is pushed
+  // in the cycle before its own
+  task automatic drive_timed(longint first, string label);
+    int last = 0;
+    int earliest = 1 << 30;
+    int offset;
+
+    foreach (timed_transfers[i]) begin
+      if (timed_transfers[i].at > last)
+        last = timed_transfers[i].at;
+      if (timed_transfers[i].at < earliest)
+        earliest = timed_transfers[i].at;
+    end
+    if (cycle - first > earliest - 1)
+      fail($sformatf("%s: cycle %0d reached before the first transfer was pushed", label, cycle - first));
+    clear_accepts();
+
+    while (cycle - first <= last) begin
+      offset = int'(cycle - first);
+      foreach (timed_transfers[i]) begin
+        timed_transfer_t item = timed_transfers[i];
+        if (item.at == offset)
+          timed_ready_check(label, item, offset);
+        if (item.at == offset + 1 && item.port == TIMED_QUERY)
+          push_query(item.pos, item.ver);
+        if (item.at == offset + 1 && item.port == TIMED_WRITE)
+          wr_fifo.push_back('{0, item.pos, item.ver, item.data});
+        if (item.at == offset + 1 && item.port == TIMED_COMMAND)
+          push_command(item.op, item.ver, item.parent);
+      end
+      tick();
+    end
+    settle();
+
+    timed_accept_check(label, first, TIMED_QUERY, qry_accepts);
+    timed_accept_check(label, first, TIMED_WRITE, wr_accepts);
+    timed_accept_check(label, first, TIMED_COMMAND, cmt_accepts);
+  endtask
+
+  // Shape 0 opens 1 under 0 and 2 under 1, and reopens 2 under 1 beside writes of unit 66. Shape 1
+  // opens 1 to 10 as a chain, and reopens 10 under 8 beside writes of unit 71. Units 0 and 66 are
+  // in pointer-map bank 0, units 1 and 71 in bank 1. The abort is in cycle 66, the aborted
+  // handle's write write_lead cycles before it, the open open_gap cycles after it, the parent's
+  // write parent_lead cycles before the open, and the query through the new handle query_gap
+  // cycles after the open.
+  //
+  // A core reset leaves the pointer-map and pool macros as they were, so a trial that repeated an
+  // earlier one's unit and data could read that trial's field and slot and still pass. Each trial
+  // therefore writes a unit of its own, and its data carries the trial's number.
+  int reopen_queued_trials = 0;
+
+  task automatic reopen_queued_trial(string name, int shape, int unit, int write_lead, int open_gap,
+                                     int parent_lead, int query_gap);
+    int abort_at = 66;
+    int open_at = abort_at + open_gap;
+    int query_at = open_at + query_gap;
+    int chain = shape == 0 ? 2 : 10;
+    int aborted = chain;
+    int writer = shape == 0 ? 1 : 8;
+    int busy_unit = shape == 0 ? 0 : 1;
+    int queries;
+    bit [15:0] trial = 16'(reopen_queued_trials);
+    unit_data_t root_value = {{28{4'h5}}, trial, {28{4'ha}}, trial};
+    unit_data_t aborted_value = {{28{4'hd}}, trial, {28{4'h2}}, trial};
+    unit_data_t writer_value = {{28{4'he}}, trial, {28{4'h1}}, trial};
+    longint first;
+    longint responses_before;
+    string label = $sformatf("%s, write through %0d at %0d, abort of %0d at 0, write through %0d at %0d, open of %0d under %0d at %0d, query at %0d",
+                             name, aborted, -write_lead, aborted, writer, open_gap - parent_lead, aborted,
+                             writer, open_gap, open_gap + query_gap);
+
+    reopen_queued_trials++;
+    settle();
+    tick();
+    first = cycle;
+    rst_n = 0;
+    tick(2);
+    rst_n = 1;
+
+    // opens, and the root's unit in the busy bank
+    timed_transfers.delete();
+    for (int h = 1; h <= chain; h++)
+      timed_command(26 + 2 * h, OP_OPEN, h, h - 1);
+    timed_write(28 + 2 * chain, busy_unit, 0, root_value);
+
+    // queries that hold the bank, then the query through the new handle
+    for (int at = 54; at < query_at; at++)
+      timed_query(at, busy_unit, 0);
+    timed_query(query_at, unit, aborted);
+    queries = query_at - 54 + 1;
+
+    // abort and reopen beside the queued writes
+    timed_write(abort_at - write_lead, unit, aborted, aborted_value);
+    timed_command(abort_at, OP_ABORT, aborted);
+    timed_write(open_at - parent_lead, unit, writer, writer_value);
+    timed_command(open_at, OP_OPEN, aborted, writer);
+
+    responses_before = responses;
+    drive_timed(first, label);
+
+    if (responses - responses_before != queries)
+      fail($sformatf("%s: %0d responses taken for %0d queries", label, responses - responses_before, queries));
+    reopen_model_check(label, unit, aborted, writer_value);
+    $display("%s: %s: query of unit %0d through %0d in cycle %0d read mode %032h, expected mode %032h",
+             test_name, label, unit, aborted, query_at, rsp_last_payload[127:0], writer_value[127:0]);
+    if (rsp_last_payload !== writer_value)
+      fail($sformatf("%s: the query of unit %0d through %0d in cycle %0d read %s, expected the write through %0d, %s",
+                     label, unit, aborted, query_at, hex_unit(rsp_last_payload), writer, hex_unit(writer_value)));
+  endtask
+
+  // Case 1 and case 2 first, then every other distance. An open one cycle after the abort cannot
+  // be offered, since the command port takes at most one command every other cycle, and the two
+  // writes must be two cycles apart at least. The query comes one to four or eight cycles after
+  // the open, and the queries before it keep both writes queued until then. The other trials take
+  // the units of the two banks in turn, leaving out the queried units and those of the cases.
+  task automatic test_reopen_queued();
+    int query_gaps[5] = '{1, 2, 3, 4, 8};
+    int address[2] = '{1, 1};
+
+    reopen_queued_trial("case 1", 0, 66, 0, 2, 0, 2);
+    reopen_queued_trial("case 2", 1, 71, 1, 2, 1, 2);
+
+    for (int shape = 0; shape <= 1; shape++)
+      for (int write_lead = 0; write_lead <= 1; write_lead++)
+        for (int open_gap = 2; open_gap <= 4; open_gap++)
+          for (int parent_lead = 0; parent_lead <= 1; parent_lead++)
+            foreach (query_gaps[k]) begin
+              bit listed = query_gaps[k] == 2 && open_gap == 2
+                           && (shape == 0 ? write_lead == 0 && parent_lead == 0 : write_lead == 1 && parent_lead == 1);
+              int unit;
+              if (listed || open_gap - parent_lead + write_lead < 2)
+                continue;
+              if (address[shape] >= 63) begin
+                fail($sformatf("%s: more trials than units in pointer-map bank %0d", test_name, shape));
+                return;
+              end
+              unit = bank_unit(shape, address[shape]);
+              if (unit == 66 || unit == 71) begin
+                address[shape]++;
+                unit = bank_unit(shape, address[shape]);
+              end
+              address[shape]++;
+              reopen_queued_trial($sformatf("shape %0d", shape), shape, unit, write_lead, open_gap, parent_lead,
+                                  query_gaps[k]);
+            end
   endtask
 
   // Longest advance. Handles 1 to 3 are open under the root, the root holds the bottom row and
@@ -3470,6 +3843,14 @@
 
   initial begin
     wait (started);
+    if (test_name == "reopen_queued") begin
+      test_reopen_queued();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "advance_longest") begin
       test_advance_longest();
       end_test();
@@ -3479,7 +3860,7 @@
   task automatic run_test();
     string tests[] = '{"workload", "ordering", "nested", "backpressure", "advance", "errors", "capacity",
                        "registers", "resets", "power_up", "random", "reopen_ctu", "reopen_ctu_nested",
-                       "reopen_reclaim", "refold_ctu", "advance_longest"};
+                       "reopen_reclaim", "reopen_queued", "refold_ctu", "advance_longest"};
     bit known = 0;
     foreach (tests[i])
       if (tests[i] == test_name)
