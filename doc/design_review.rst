@@ -51,7 +51,8 @@ that covers each case. The protocol models are described in the protocol model d
        is reopened at once while its only entry is still being folded.
      - high
      - ``VERSIONS`` + 1 entries on a free list. An open takes a free entry or the entry of a
-       running reclaim, and never waits inside the block (see R8).
+       running reclaim. Only an open that finds both spare entries in folds waits, inside the
+       block (see R8).
      - ``nested`` (full nesting, commit and immediate reopen); ``reopen_reclaim`` (writes
        through a handle reopened into its reclaimed entry, then the free-slot count)
    * - R5
@@ -83,14 +84,14 @@ that covers each case. The protocol models are described in the protocol model d
      - high
      - A one-place command register drives ``cmt_ready`` from its full flag and registered
        entry and handle flags, none of which depends on the command. The port waits only where
-       no entry can be taken and some handle is closed, so an open never waits inside the block
-       and the query and write ports keep running. An open takes an aborted entry once its
-       reclaim runs, so a reopen late in a CTU holds neither the commits nor the advance. Where
-       the folds of recent commits hold both spare entries the port still waits, and that is
-       open.
+       no entry can be taken, some handle is closed and no fold is queued or running. An open
+       takes an aborted entry once its reclaim runs, so a reopen late in a CTU holds neither the
+       commits nor the advance. An open that finds both spare entries in folds waits inside the
+       block, holding the command port and the writes through its own handle, so the commands
+       that end a CTU never wait for a fold.
      - placed timing of every ready output; ``nested`` (writes and queries to a reopened
-       handle); ``reopen_ctu`` and ``reopen_ctu_nested`` (within 13,071 cycles);
-       ``refold_ctu`` (the remaining wait)
+       handle, and a waiting open); ``reopen_ctu``, ``reopen_ctu_nested`` and the three
+       ``refold_ctu`` runs (within 13,071 cycles); ``advance`` (ends with the refold CTU)
    * - R9
      - A ready output accepts a transfer at the reset edge, so an open presented while
        ``rst_n`` falls is lost.

@@ -28,8 +28,8 @@ about 13,000 queries per CTU at one per cycle, so 71 cycles remain for pipeline 
 and any stall. The interface specification (Advance) gives the advance's length, and queries stop
 only during the advance. Writes, commands and background walks leave the query and write ports
 running. The testbench's workload run measures the figure (``FIGURE ctu_cycles``) and the goal is
-13,071. With the RTL of commit 8356dc9, ``scripts/run_bench.sh`` gives 13,047 cycles for the
-workload run's CTU, and the runs measure advances of 42 to 53 cycles.
+13,071. With the RTL of commit 821f5ae, ``scripts/run_bench.sh`` gives 13,047 cycles for the
+workload run's CTU. With that of commit 8356dc9 the runs measured advances of 42 to 53 cycles.
 
 A search may reopen a handle late in a CTU. The run ``reopen_ctu`` keeps every handle open with 71
 units each and aborts and reopens one after the 12,990th query (13,044 cycles), or after the
@@ -37,15 +37,17 @@ units each and aborts and reopens one after the 12,990th query (13,044 cycles), 
 commits the chain into the root before the advance (13,049). The reopen takes the aborted entry
 while its reclaim runs (see Open), so neither the advance nor the commits wait for the reclaim.
 
-Two cases remain open. First, the command port still waits where folds of recent commits hold both
-spare entries and a handle is closed (interface specification, Commit port), and that wait holds the
-advance too. The run ``refold_ctu`` commits, reopens and commits again one handle after the 12,990th
-query, and its advance waits 73 cycles for the first fold, so the CTU takes 13,113 cycles (13,050
-with the three commands after the 12,900th query). Second, an advance accepted with the 13,000th
-query may take 72 cycles, counted as the interface specification counts them, and the longest
-advance takes 77 (see Advance). Its drain of the queued writes takes up to 21 cycles and its reads
-and copies up to 56, against 3 and 39 at least, so such a CTU takes 13,076 cycles. The run
-``advance_longest`` drives the derived input and measures 77.
+Folds of recent commits can hold both spare entries late in a CTU. The run ``refold_ctu`` commits,
+reopens and commits again one handle after the 12,990th query, and its advance is accepted with
+the 13,000th query, since only an open waits for a fold (13,044 cycles). The same holds with an
+abort and an open of the parent in place of the reopen and the second commit, and with every handle
+in one chain (13,044 each, and 13,043 with ``VERSIONS`` = 24).
+
+One case remains open. An advance accepted with the 13,000th query may take 72 cycles, counted as
+the interface specification counts them, and the longest advance takes 77 (see Advance). Its drain
+of the queued writes takes up to 21 cycles and its reads and copies up to 56, against 3 and 39 at
+least, so such a CTU takes 13,076 cycles. The run ``advance_longest`` drives the derived input and
+measures 77.
 
 Latency
 ~~~~~~~
@@ -98,10 +100,9 @@ nest, never its rate. The value is chosen after the first synthesis to come near
 instances. The synthesised netlist had 100,354 cells at ``VERSIONS`` = 16 (flow synthesis of commit
 023b5cd), far above the target at any value in the range, so the release uses the smallest accepted
 value, 12. The workload run then closes a CTU in 13,047 cycles, 24 under the budget (see Cycle
-budget), and a search can nest eleven candidates below the root. The number of entries limits the
-rate only where the folds of recent commits hold both spare entries while a handle is closed. The
-command port then waits until a fold ends, so that an open never waits inside the block and the
-query and write ports keep their rates (see Cycle budget for its cost).
+budget), and a search can nest eleven candidates below the root. The number of entries limits only
+an open that finds both spare entries in folds. That open waits inside the block for the first fold
+to end, and the query port, the other commands and writes through other handles keep their rates.
 
 Size
 ~~~~
@@ -167,10 +168,14 @@ Open
 An open of handle *c* under parent *p* takes a free entry *n*, sets its parent to *p*'s top entry
 *t*, its ancestor row to *t*'s with bit *n* added, and makes *n* both the top and the base of *c*.
 The open clears row *n*. The entry is either free or the base entry of an aborted handle whose
-reclaim is the running walk (see Abort), and the open prefers the latter. The command port takes a
-command only where an entry can be taken once the command in hand has taken effect, or where every
-handle is open so that no open can be legal. An open therefore always finds an entry and takes
-effect in the cycle after its acceptance.
+reclaim is the running walk (see Abort), and the open prefers the latter. The command port holds
+back a command only where, once the command in hand has taken effect, no entry can be taken, a
+handle other than the root is closed and no fold is queued or running. Commits, aborts and the
+advance take no entry, so they never wait for one. An open that finds no entry while folds hold
+both spare entries stays in the command register until the first fold ends, with ``cmt_ready``
+low. Queries through the new handle meanwhile read its parent's top entry, and writes through it
+wait in the write input register until the cycle after the open. Every other open takes effect in
+the cycle after its acceptance.
 
 Commit
 ~~~~~~

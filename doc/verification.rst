@@ -71,9 +71,16 @@ Ready rules and entries
 The block has ``VERSIONS`` + 1 entries. An open takes one, a commit's entry returns when its fold
 ends, and an aborted handle's entry can be taken again as soon as its reclaim starts. A reopened
 handle and the reclaim still running on its entry therefore hold one entry between them.
-``cmt_ready`` waits only while no entry can be taken and some handle other than the root is
-closed, so with every handle open it never waits. An open never waits inside the block, and
-writes through the new handle are ordinary writes from the cycle after its open.
+Outside an advance and the cycle after an accepted command, ``cmt_ready`` may be low only while an
+open waits inside the block, or while some handle other than the root is closed, no entry can be
+taken and no fold is queued or running. With every handle open and no open waiting it is never
+low. The bench takes an open as possibly waiting when a fold is listed and the entries that can be
+held, counted as below, leave none free. Writes through that handle are kept from the model until
+``cmt_ready`` rises, the cycle in which they take effect, and ``wr_ready`` may be low until then.
+Any other write through a new handle is an ordinary write from the cycle after its open. A fold is
+taken as still queued or running from its commit until two cycles after it, plus one cycle for
+each unit of the smaller of its two rows when no walk was listed ahead of it, since a walk issues
+at most one step a cycle. A low ``cmt_ready`` for entries in that time fails the run.
 
 The bench cannot see a walk start or end, so it follows the walks from the ports. It keeps the
 walks of the legal commits and aborts in a list, oldest first, because one walk runs at a time and
@@ -144,11 +151,11 @@ Reopens with every entry in use
 
 These cases of the nested run check the rule at exact cycles. Every handle is open under the root,
 so only one entry is spare. A handle that is aborted and opened again takes its old entry while the
-reclaim runs, and no command waits, because every handle is open. The cases that were written for
-a wait after such a reopen now require that the abort does not wait and that the open is accepted
-two cycles after its abort. A wait needs a closed handle as well, and the cases reach it by a
-commit, a new open and a second commit of one handle within one fold, which leaves both spare
-entries in folds.
+reclaim runs, and no command waits, because every handle is open. The cases require that the
+abort does not wait and that the open is accepted two cycles after its abort. A commit, a new open
+and a second commit of one handle within one fold leave a handle closed and both spare entries in
+folds. The port still takes every command then, and only a further open of that handle waits,
+inside the block.
 
 ==========================  ================================================================
 case                        requirement
@@ -168,15 +175,17 @@ CTU with reopens            the query-stream CTU above, in which every open must
 write rate                  after a reopen, 32 writes through other handles, alone, with one
                             through the reopened handle among them, and with one behind a
                             dropped write to an outside position, all one every other cycle
-reopen behind a fold        the deepest handle of a full chain is committed, opened again and
-                            committed again; the second commit must not wait, and the reopen
-                            after it, which waits for the first fold, must be accepted within
-                            40 cycles for a 200-unit winner into a 2-unit parent and for a
-                            2-unit winner into a 202-unit parent
+reopen behind a fold        the deepest handle of a full chain is committed, opened again,
+                            committed again and opened again; the four commands must be
+                            accepted two cycles apart, and the last open, which waits inside
+                            the block for the first fold, must take effect within 40 cycles for
+                            a 200-unit winner into a 2-unit parent and for a 2-unit winner into
+                            a 202-unit parent
 writes through the          handle 2, with the 64 units of pointer-map bank 0, is aborted and
 reopened handle             opened again under handle 3, then handle 5 (under handle 4) is
-                            committed, opened again and committed again in the next three
-                            command cycles; ``cmt_ready`` stays low until the empty fold of
+                            committed, opened again, committed again and opened a third time,
+                            each two cycles after the command before; the third open waits
+                            inside the block and ``cmt_ready`` stays low until the empty fold of
                             handle 5, which runs behind handle 2's reclaim, ends, and it must
                             rise at the same offset from the reopen as in a trial with no write,
                             or one cycle later, in trials with a write offered 0, 1 and 2 cycles
@@ -189,6 +198,18 @@ commit behind the writes    a commit of the reopened handle, offered behind two 
                             it and the commands on handle 5, is accepted when ``cmt_ready``
                             rises, and the parent then sees both writes with no write error
 write rate across reopens   see below
+waiting open                every handle is open under the root but the deepest, which is under
+                            the one above it, each of the two with 48 units; the deepest is
+                            committed, opened again and committed again, handle 1 is aborted,
+                            and the deepest is opened once more; the five commands must be
+                            accepted two cycles apart, the last open must wait at least three
+                            cycles, a write through its handle offered in the cycle after it
+                            must be accepted then with ``wr_ready`` low in every cycle of the
+                            wait, and a second write in the cycle after ``cmt_ready`` rises;
+                            a query through the handle in every cycle must return the parent's
+                            data up to the rise and the write from then on; then a commit,
+                            reopen, second commit and advance while the first fold runs must be
+                            accepted two cycles apart
 ==========================  ================================================================
 
 The last case reproduces the fault of an earlier design, in which an open that found no entry
@@ -207,12 +228,13 @@ after the open of handle 4 or 8 until the last write or query, with ``wr_ready``
 cycle that follows no accepted write, and the query port must take a query in every cycle. The
 case prints how long ``cmt_ready`` was low before each command.
 
-With ``scripts/run_bench.sh`` on the RTL of commit 8356dc9, all runs pass. No command of these
-cases waits, the writes run one every other cycle throughout, and the query-stream CTU takes 13,042
-cycles without writes and 13,043 with them. The reopen behind a fold waits 4 cycles in both
-directions. In the reopen trials ``cmt_ready`` rises 72 cycles after the reopen of handle 2, and
-one cycle later only where the second write is offered 2 cycles before that. The workload run gives
-``FIGURE ctu_cycles 13047``.
+With ``scripts/run_bench.sh`` on the RTL of commit 821f5ae, all runs pass. No abort or reopen of
+these cases waits, the writes run one every other cycle throughout, and the query-stream CTU takes
+13,042 cycles with and without writes. The reopen behind a fold waits 3 cycles inside the block in
+both directions. In the reopen trials ``cmt_ready`` rises 73 cycles after the reopen of handle 2,
+with or without writes. The waiting open waits 85 cycles, with ``wr_ready`` low in the 83 cycles
+between the first write's acceptance and the rise. The workload run gives ``FIGURE ctu_cycles
+13047``.
 
 Entry reuse
 ~~~~~~~~~~~
@@ -222,8 +244,10 @@ entry (interface specification, Write port, Capacity). Every handle is open unde
 handle 11, which is under handle 10, and handle 3 holds the 66 units (7 *i* + 39) mod 256, which
 fall in all four pointer-map banks. Handle 3 is aborted and opened again two cycles later, and
 queries through handle 3 and the root follow in every cycle. In most trials handle 11 is then
-committed, opened again and committed again, so that ``cmt_ready`` rises only after the reclaim
-and the empty fold behind it have ended, which dates the reclaim's end at the ports. The trials
+committed, opened again, committed again and opened a third time. The port takes the four commands
+two cycles apart, and the third open waits inside the block, so that ``cmt_ready`` rises only after
+the reclaim and the empty fold behind it have ended, which dates the reclaim's end at the ports.
+The trials
 write through handle 3 both units of the aborted version and units that it did not hold:
 
 - four writes at offsets 1 to 7 from the reopen and four around the middle of the reclaim
@@ -237,22 +261,40 @@ Every response is checked against the model. After each trial the block is left 
 ``STATUS`` must read the model's count of free slots, first with handle 3 open and again after its
 abort, so that a slot freed twice or never shows as a wrong count.
 
-On the RTL of commit 8356dc9 the run passes. With no write, ``cmt_ready`` rises 102 cycles after
-the reopen, and 89 to 97 cycles after it in the trials with writes, which shows the takeovers
+On the RTL of commit 821f5ae the run passes. With no write, ``cmt_ready`` rises 103 cycles after
+the reopen, and 90 to 98 cycles after it in the trials with writes, which shows the takeovers
 shortening the reclaim. The sweep puts the extra held unit 26 to 1 cycles before that rise. Made
 with a scratch copy of the RTL in which a taken-over unit stays in the reclaim's pending row, the
 run fails at cycle 4,015, where ``STATUS`` reads 891 free slots against the model's 888, and the
 allocator's assertion stops the run soon after. The nested run passes with that change, since its
 writes through reused entries never hit a unit of the aborted version.
 
-``nested`` and ``reopen_reclaim`` also pass at ``VERSIONS`` = 24
-(``scripts/run_bench.sh --versions 24``).
+``reopen_queued`` covers a reopen into a reclaim's entry while a write of the aborted version still
+waits in the write queue. With the root writing unit 0 and querying it in every cycle from cycle 54
+to 69, so that writes to unit 66 in the same pointer-map bank stay queued, handle 2 (under 1) writes
+unit 66 together with its abort in cycle 66, and handle 1 writes unit 66 together with a new open of
+2 under 1 in cycle 68. The query of unit 66 through 2 in cycle 70 must return handle 1's write. A
+second case writes unit 71 through handle 10, aborts 10, writes unit 71 through 8 and opens 10 under
+8, each one cycle after the one before, and queries unit 71 through 10 two cycles after the open.
+On the RTL of commit fd36ccc both cases fail, and each query returns the data that the root wrote
+to its busy unit (mode ``aaaa...``) in place of the parent's write (``1111...``). On the RTL of
+commit 821f5ae both return the parent's write.
 
-Not covered: a reset while every entry is in use (the random and resets runs fill the entries
-only by chance), the exact cycle in which a walk starts or ends, which the ports do not show, and
-a write port that slows under a steady query stream. Which unit a takeover hits before the reclaim
-frees it is not seen either, so the reuse trials cover both outcomes without telling them apart.
-Of the runs, only ``nested`` and ``reopen_reclaim`` have been made at ``VERSIONS`` = 24.
+On the RTL of commit 821f5ae, ``nested``, ``reopen_reclaim``, ``workload`` (13,048 cycles) and
+the three ``refold_ctu`` runs also pass at ``VERSIONS`` = 24 (``scripts/run_bench.sh --versions
+24``). The present bench on the RTL of commit fd36ccc, whose command port waited for a fold, fails
+``nested`` on the new check ("cmt_ready low while the fold of the commit accepted in cycle 30020 is
+still queued or running"), and ``advance`` and the three refold runs at 13,113 cycles.
+
+Not covered: a reset while every entry is in use (the random and resets runs fill the entries only
+by chance), the exact cycle in which a walk starts or ends, which the ports do not show, and a write
+port that slows under a steady query stream. Which unit a takeover hits before the reclaim frees it
+is not seen either, so the reuse trials cover both outcomes without telling them apart. Of the runs,
+only those named above have been made at ``VERSIONS`` = 24. The bench allows ``cmt_ready`` low for
+as long as an open that it takes as possibly waiting is in the command register, so an open that
+waited with an entry free would pass unless its writes or queries showed it. No run on the present
+RTL holds ``cmt_ready`` low for entries, so there the retiring of walks by a low ``cmt_ready`` is
+not exercised.
 
 The register crossing has a bench of its own, ``tb/ncs_regs_tb.sv``, which drives ``ncs_regs``
 alone, because it must move the phase of ``reg_clk`` against ``clk`` and watch the read-data
@@ -274,14 +316,15 @@ clone).
 Cycle budget runs
 ~~~~~~~~~~~~~~~~~
 
-Five runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of the specification
-(Cycle budget per CTU). The three reopen runs pass and are part of the default list of
-``scripts/run_bench.sh``, as is ``reopen_reclaim``. Sign-off's bench takes twelve runs at most,
-which ``design.json`` already lists, so these four run in the project's own bench only (``make
-bench``, and CI's own bench step), and coverage and mutants do not count them. ``refold_ctu``
-overruns the budget and ``advance_longest`` is a search, so these two stay out of both lists and
-run with ``--misses``, or one at a time with ``test=NAME``. Every response is checked against the
-model as in the other runs.
+Seven runs of ``ncs_tb`` measure CTUs and advances against the cycle budget of the specification
+(Cycle budget per CTU). The three reopen runs and the three refold runs pass and are part of the
+default list of ``scripts/run_bench.sh``, as are ``reopen_reclaim`` and ``reopen_queued``.
+Sign-off's bench takes twelve runs at most, which ``design.json`` already lists, so these run in the
+project's own bench only (``make bench``, and CI's own bench step), and coverage and mutants do not
+count them. The ``advance`` run, which sign-off's bench does take, ends with the CTU of
+``refold_ctu`` and fails above 13,071 cycles as well. ``advance_longest`` is a search that misses
+the budget, so it stays out of both lists and runs with ``--misses``, or by itself with
+``test=advance_longest``. Every response is checked against the model as in the other runs.
 
 ``reopen_ctu`` opens handles 1 to 11 under the root after the start-up reset, and every handle *h*
 writes the 71 units (7 *i* + 13 *h*) mod 256. After 100 idle cycles, queries run one per cycle at
@@ -300,9 +343,11 @@ follows the last query and the last commit.
 
 ``refold_ctu`` is built as ``reopen_ctu``, but with handle 11 under handle 10. After the 12,990th
 query handle 11 is committed, opened again under handle 10 and committed again. The second commit
-leaves handle 11 closed and both spare entries in folds, so the advance waits at the command port
-until the first fold ends. That fold walks 71 units in pointer-map cycles that the queries leave
-free. ``+reopen_after=N`` moves the three commands behind the *N*\ th query.
+leaves handle 11 closed and both spare entries in folds, and the first fold walks 71 units in
+pointer-map cycles that the queries leave free. The advance must still be accepted with the last
+query. With ``+refold=abort`` the commands are the commit of 11, the abort of 10 and a new open of
+10 under 9, and with ``+chain`` every handle is opened under the one before. ``+reopen_after=N``
+moves the commands behind the *N*\ th query.
 
 ``advance_longest`` searches for the longest advance. Handles 1 to 3 are open under the root, and the
 root holds the bottom row and the right column. Writes to one unit through handles 0 to 3 go in one
@@ -328,32 +373,31 @@ case that the specification derives (see Advance there): the edge units by pool 
 ``----22221111122222-222221111122``, four writes to unit 0 with the last one in the advance's
 cycle, and two write-backs held.
 
-With the RTL of commit 8356dc9 (seed 1):
+With the RTL of commit 821f5ae (seed 1):
 
-====================================  =======  =====================================================
-run                                   cycles   events (cycle offsets from the CTU's first query)
-====================================  =======  =====================================================
-``reopen_ctu``                        13,044   abort at 12,990, open at 12,992, no wait, advance at
-                                               13,000 with the last query, next query 44 cycles
-                                               after it
-``reopen_ctu +reopen_after=12960``    13,044   as above, abort at 12,960
-``reopen_ctu_nested``                 13,049   abort at 12,960, open at 12,962, commits of 11 to 1
-                                               from 12,964 to 12,984 every other cycle, advance at
-                                               13,000, next query 49 cycles after it
-``refold_ctu``                        13,113   misses: commits at 12,990 and 12,994, advance at
-                                               13,069 after 73 cycles of ``cmt_ready`` low, next
-                                               query 44 cycles after it
-``refold_ctu +reopen_after=12900``    13,050   passes, advance 6 cycles after the last query
-``advance_longest``                   77       fails, 387 of 1,321 trials take 77 cycles and
-                                               665 take more than 72
-====================================  =======  =====================================================
+=====================================  =======  ====================================================
+run                                    cycles   events (cycle offsets from the CTU's first query)
+=====================================  =======  ====================================================
+``reopen_ctu``                         13,044   abort at 12,990, open at 12,992, no wait, advance at
+                                                13,000 with the last query, next query 44 cycles
+                                                after it
+``reopen_ctu +reopen_after=12960``     13,044   as above, abort at 12,960
+``reopen_ctu_nested``                  13,049   abort at 12,960, open at 12,962, commits of 11 to 1
+                                                from 12,964 to 12,984 every other cycle, advance at
+                                                13,000, next query 49 cycles after it
+``refold_ctu``                         13,044   commit at 12,990, open at 12,992, commit at 12,994,
+                                                no wait, advance at 13,000, next query 44 cycles
+                                                after it
+``refold_ctu +refold=abort``           13,044   commit of 11, abort of 10, open of 10 at the same
+                                                offsets, advance at 13,000
+``refold_ctu +chain``                  13,044   as ``refold_ctu``
+``advance_longest``                    77       fails, 387 of 1,321 trials take 77 cycles and
+                                                665 take more than 72
+=====================================  =======  ====================================================
 
-``refold_ctu`` gives 13,113 with seeds 2 to 4 as well. The second commit holds the port as long as
-the first fold runs, so the refold fits the budget only well before the end of the CTU, as after
-the 12,900th query. With the RTL of commit c5e6232 the reopen runs gave 13,113, 13,090 and 13,115.
-
-On that RTL, over seeds 1 to 8, the reopen runs gave 13,110 to 13,114, 13,084 to 13,092 (at 12,960),
-13,044 to 13,050 (at 12,900) and 13,112 to 13,120 (nested).
+The three refold runs take 13,043 cycles at ``VERSIONS`` = 24, with 35 units for each handle. With
+the RTL of commit 8356dc9, where the command port waited for a fold, ``refold_ctu`` took 13,113
+cycles, its advance accepted at 13,069 after 73 cycles of ``cmt_ready`` low.
 
 ``advance_longest``'s first trial, the derived case, takes 77 cycles, the bound that the
 specification derives, and no trial takes longer. Without held write-backs the longest advance is

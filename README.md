@@ -19,14 +19,15 @@ the sign-off function checks pass in CI. The closure runs since the release are 
 `runs/index.rst` and told in `runs/history.rst`. None has met timing at global route and none has
 been routed in detail since E7, so the sign-off figures below are still those of release 1.0.
 
-In the RTL of commit 8356dc9 an open takes an aborted handle's entry while its reclaim runs, and
-the command port waits for an entry only while an open could be legal. A reopen late in a CTU
-therefore holds neither the commits nor the advance (`reopen_ctu` 13,044 cycles,
-`reopen_ctu_nested` 13,049, against at most 13,071), and the query and write ports keep their
-rates. Two CTU cases still overrun and are open: a commit, reopen and second commit of one handle
-late in the CTU, whose advance waits for a fold (`refold_ctu`, 13,113 cycles), and the longest
-advance, 77 cycles, which the specification derives and `advance_longest` measures (13,076 cycles
-a CTU). The grade script adds the 4% aging to late cell delays on data and clock paths at SS. Hold
+In the RTL of commit 821f5ae an open takes an aborted handle's entry while its reclaim runs, and
+only an open waits for an entry: one that finds both spare entries in folds waits inside the block,
+holding the command port and the writes through its own handle, while commits, aborts and the
+advance never wait for a fold. A reopen or a refold late in a CTU therefore holds neither the
+commits nor the advance (`reopen_ctu` 13,044 cycles, `reopen_ctu_nested` 13,049, `refold_ctu`
+13,044, against at most 13,071). A write of an aborted version that is still queued when its entry
+is taken again no longer reaches any query (`reopen_queued`). One CTU case still overruns and is
+open: the longest advance, 77 cycles against 72, which the specification derives and
+`advance_longest` measures (13,076 cycles a CTU). The grade script adds the 4% aging to late cell delays on data and clock paths at SS. Hold
 at SS is timed in the same session, so it takes the aging on the capture clock, which is stricter
 than specified, and the flow repairs hold against that condition. The flow's two-corner sessions
 also apply the aging at FF, so its hold repair there is stricter than sign-off's FF view too.
@@ -65,8 +66,8 @@ of the present RTL, and `bench` means `scripts/run_bench.sh` on the present RTL.
 | size | at most 120,000 placed cells (synthesis plus a third), 12 SRAMs | 137,324 placed cells on E1; J1: 132,008 after placement and 155,196 after the tree | S4, J1 | open |
 | query latency | at most 7 cycles | 6 cycles | S4 | met |
 | through-bus | exactly 2 cycles | 2 cycles | S4 | met |
-| CTU cycles | at most 13,071 | 13,052 in S4; on commit 8356dc9's RTL 13,047 in the workload run, 13,044 with a reopen late in the CTU (`reopen_ctu`) and 13,049 with a nested chain (`reopen_ctu_nested`); misses: 13,113 where a commit, reopen and second commit of one handle come after the 12,990th query (`refold_ctu`), and the longest advance, 77 cycles against 72, which `advance_longest` drives, so such a CTU takes 13,076 (`scripts/run_bench.sh --misses`) | S4, bench | open |
-| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8); the RTL of commit 8356dc9 passes all 16 runs of `make bench` and the register crossing's sweep, and fails the two listed misses (`refold_ctu`, `advance_longest`); J2's netlists after the tree and after global route, and the synthesised netlist, pass all 12 runs of sign-off's bench from all four starts (`signoff run --only gatesim` on a copy of each database) | S4, bench, J2 | open on the release's final netlist; no routed netlist since |
+| CTU cycles | at most 13,071 | 13,052 in S4; on commit 821f5ae's RTL 13,047 in the workload run, 13,044 with a reopen late in the CTU (`reopen_ctu`), 13,049 with a nested chain (`reopen_ctu_nested`) and 13,044 with a commit, reopen and second commit of one handle after the 12,990th query (`refold_ctu`, and 13,043 at `VERSIONS` = 24); miss: the longest advance, 77 cycles against 72, which `advance_longest` drives, so such a CTU takes 13,076 (`scripts/run_bench.sh --misses`) | S4, bench | open |
+| testbench | all runs pass, on RTL and netlists | the release's RTL passes every run, and so do its synthesised netlist from every start and its final netlist from all but the second random start, where all 11 runs fail (the power-up reset gap, closed in 5f880b8); the RTL of commit 821f5ae passes all 20 runs of `make bench` and the register crossing's sweep, and fails the listed miss (`advance_longest`); J2's netlists after the tree and after global route, and the synthesised netlist, pass all 12 runs of sign-off's bench from all four starts (`signoff run --only gatesim` on a copy of each database) | S4, bench, J2 | open on the release's final netlist; no routed netlist since |
 | coverage | 90% lines and branches | 99.9% lines, 99.8% branches | S4 | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in S4; on commit 8356dc9's RTL 27 of 30 (2 equivalent, survivors in the pending row count, the opened entry's parent move and the gone entry's reset) and 18 of 20 (CI of commit 2b3b95a) | S4, CI | met |
 | four-state | no control output unknown after reset | passes on the RTL | S4 | met |
