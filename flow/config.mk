@@ -49,6 +49,14 @@ export GPL_TIMING_DRIVEN = 1
 # their final length. Kept at every overflow, it added about 44,000 buffers at 0.63 (C1); kept at
 # none, the later repair_design buffered a placement that had not made room for them (C2).
 export GPL_KEEP_OVERFLOW = 0.3
+# Its timing iterations run at overflows of 0.64 and 0.15 (the placer's default second one is
+# near 0.2). Kept at 0.19, the repair's 56,000 buffers sent J3's first placement off: HPWL rose
+# from 1.22 to 3.28 m in the 95 iterations left, with no divergence caught, and detailed placement
+# failed on 5,683 cells. At 0.15 the placer sees the jump at once and goes back to its snapshot
+# taken just after the repair, at an overflow of 0.144, which legalises without a failure.
+ifeq ($(GPL_TIMING_DRIVEN),1)
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {64 15}
+endif
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/global_place_post.tcl
 # Through-bus repeaters: one BUFx6f a bit in each pool pair's channel, over five columns
