@@ -83,6 +83,11 @@ J2 (``runs/route_j2.rst``) repeats J1 with a scan restitch that moves only a sca
 pins and checks that every other pin keeps its driver. Its tree stage is J1's within a few
 buffers, and sign-off's equivalence and gate-level bench pass on the netlists of its tree stage
 and global route.
+J3 (``runs/route_j3.rst``) lays out commit 821f5ae, in which only an open waits for an entry.
+Its first global placement drifted apart after the placer's kept repair at an overflow of 0.19,
+and with the second timing iteration at 0.15 it places at -159 ps, ends the tree stage at -255 ps
+and reads -342 ps at global route with 773 overflow. Its detailed route had not finished when its
+record was written.
 
 RTL freeze: the RTL of commit e6cfb82 was frozen (``VERSIONS`` = 12, 91,676 synthesised cells), and
 runs B1 to B3 and S2 are on it. Commit d6b7a45 changes it once, for the worst placed path of B3

@@ -758,3 +758,13 @@ the clock tree. Each run's record gives the tool lines, the diagnosis and the fi
      - not run
      - 132,008 cells placed, 155,244 after the tree; 21,445 um2 after the tree and 21,712 at global route (sign-off's placement check)
      - ``route_j2.rst``
+   * - J3
+     - commit 821f5ae's RTL (only an open waits for an entry; a reused entry's queued writes reach no query), the constraints and flow of commit f4c0045
+     - detailed route started, not finished
+     - -159.0 placed (35 endpoints), -255.4 at the end of the tree stage, -342.1 at global route after hold repair (6,568 endpoints)
+     - -1.8 placed, -969.8 at global route
+     - +9.7 ps after the tree (14,702 buffers); at global route +10.0 ps after repair (730 buffers), then +13.5 ps at SS and +10.3 ps at FF in a session for each corner
+     - 773 (layer M6 516, layer M4 195, layer M2 47), 2.238 m of wire
+     - not run
+     - 132,027 cells placed, 155,552 after the tree
+     - ``route_j3.rst``
